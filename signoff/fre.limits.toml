@@ -1,0 +1,59 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+
+# CLOCKS
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.88889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# PORT BUDGETS
+
+[[timing.port]]
+name = "pr*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "pkt_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# GOALS
+
+[[goal]]
+figure = "bench_sustained_pairs_per_cycle"
+min = 1.6
