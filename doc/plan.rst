@@ -1,0 +1,540 @@
+Kniphofia-FRE plan
+==================
+
+The FRE is one flat ASAP7 hard macro, level and top module ``fre``, hardened
+once and placed four times by the node. Pairs enter on the west edge, are split
+into four updates and steered to four accumulator banks in a column at the
+centre, and the sums of a finished box leave as flits on the east edge. Each
+bank holds 128 atoms (64 words per box) of three 32-bit sums in two two-port
+SRAMs (``fakeregfile_128x64``), both ports on ``clk``. The register port,
+configuration registers and clock-domain crossings sit on the south edge. What
+is seen at the ports and registers is given in the Kniphofia-FRE interface
+specification, and this plan gives the structure, the floorplan and clocking,
+and the sizes and margins behind them.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Function
+   * - ``fre_input_stage``
+     - two-entry skid buffer of one pair-result port, with ``prN_ready`` from a
+       flop
+   * - ``fre_admission``
+     - splitter, range check, admission and the steering register that drives
+       the four update buses
+   * - ``fre_tile_tracker``
+     - box states, sampled configuration, tile counts, in-flight counts, close
+       order and flush start
+   * - ``fre_bank_queue``
+     - circular queue of one bank, up to four writes per cycle in bus order
+   * - ``fre_bank``
+     - issue, SRAM read, forwarding, accumulate and write, touch bits
+   * - ``fre_sram``
+     - wrapper of one ``fakeregfile_128x64``
+   * - ``fre_compactor``
+     - flush reads, packing, output FIFO (possibly in a module of its own) and
+       the packet port
+   * - ``fre_counters``
+     - the five counters and the counter-read snapshot
+   * - ``fre_config_sync``
+     - core side of the bundle and counter-read handshakes, STATUS sources
+   * - ``fre_csr``
+     - register port, configuration registers, configuration side of both
+       handshakes
+   * - ``fre_sync``, ``fre_reset_sync``, ``fre_clock_gate``
+     - two-flop synchronizers, reset synchronizers and the ICG wrapper
+
+The kit's Verilog model of ``fakeregfile_128x64`` has a single port, so we
+keep our own behavioural model with the LEF's pins. A read and a write of one
+word at the same edge return the old contents.
+
+
+Pipeline
+--------
+
+The table follows one update that passes through its bank queue with no
+contention. Edge E0 is the handshake on the pair-result port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Edge
+     - Stage
+     - Work
+   * - E0
+     - input
+     - the pair is taken into the port's skid buffer
+   * - E1
+     - admit
+     - the pair is split into updates i and j, range-checked and admitted,
+       and its updates load the steering register
+   * - E2
+     - queue
+     - the steering register writes the bank queue, with write enables and
+       clock-gate enables that come from flops
+   * - E3
+     - issue (I)
+     - the queue head, or a flush read in the bank's slot, loads the issue
+       register, which drives ``raddr_in`` and ``ren_in``, and the touch bit
+       is read and set (cleared for a flush read)
+   * - E4
+     - read (R)
+     - the SRAM samples the read address, the R register carries the update,
+       and the forward select is computed against the younger stages
+   * - E5
+     - read data (D)
+     - RD loads ``rdata_out`` beside the data pins, and the one-hot select is
+       registered
+   * - E6
+     - sum (S)
+     - SUM loads select plus force and drives ``wdata_in``, ``waddr_in`` and
+       ``wen_in``
+   * - E7
+     - write
+     - the SRAM samples the write and the update is committed, while SUM moves
+       to FWD1 (and one edge later to FWD2)
+
+Every update passes through its bank queue. A bypass from the steering
+register straight into I would save a cycle, but we leave it out, because the
+write at E7 is already inside the interface specification's commit bound. When
+i and j of one pair go to the same bank, the second update issues one cycle
+after the first and is written at E8, which is exactly at the bound. The bank
+pulses
+``commit_valid`` in the cycle whose ending edge writes the SRAM, and the tile
+tracker decrements the box's in-flight count on it.
+
+The accumulate adds ``acc + (sext32(F) ^ {32{neg}}) + neg`` per component. The
+queue keeps the 24-bit force and a negate bit, because the negation of -2^23
+does not fit in 24 bits.
+
+
+Forwarding window
+-----------------
+
+An update issued at edge t reads the SRAM at t+1, and an update issued at t-k
+writes at t-k+4. The write lands before the read only when t-k+4 < t+1, that
+is for k of 4 or more. For k = 3 the write and the read share an edge and the
+SRAM returns the old word. The window is therefore three cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Writer issued k cycles earlier
+     - Writer's stage when the reader is in R
+     - Source of the reader's operand
+   * - 1
+     - D
+     - SUM
+   * - 2
+     - S
+     - FWD1
+   * - 3
+     - FWD1
+     - FWD2
+   * - 4 or more
+     - written
+     - RD if the touch bit was set at issue, else zero
+
+The select compares R's address with the tags of D, S and FWD1 and takes the
+youngest match. It is registered as a one-hot select, so the loop is SUM, a 5:1
+AND-OR, the 32-bit adder and back to SUM. This loop is not split, because
+back-to-back updates to one atom would lose sums. The window counts cycles,
+not updates. The valid bits and tags of D, S, FWD1 and FWD2 shift every cycle
+and are never gated, and bubbles and flush reads enter as invalid, so a sum
+left in SUM or FWD1 from an earlier round can never match.
+
+Touch bits are 512 flops, one per word and box. An accumulation sets its bit at
+the edge that loads I and uses the bit's value from before that edge. A flush
+read clears its bit at the same point. A clear bit makes the adder take zero,
+so a flush needs no write, and the SRAM never has to be cleared.
+
+
+Admission
+---------
+
+Admission takes whole pairs from the two skid buffer heads. A head is
+admissible when it is not held (see the interface specification, section
+Boxes, tiles and flushes). Only in-range updates count against the queues.
+A head fits when for every bank k its updates to k, plus the other port's if
+both go, are at most ``free_count[k]`` less the valid updates to k in the
+steering register. If both heads are admissible and fit together, both go.
+Otherwise the port with priority goes if it fits alone, and priority passes to
+the other port. Failing that, the other port goes if it fits alone, and
+priority stays. Priority starts at port 0 after reset.
+
+The admitted updates load the steering register, buses 0 to 3 in the order
+port 0 i, port 0 j, port 1 i, port 1 j. Every bus carries valid, bank, box,
+word, the 72-bit force as received and the negate bit. The queues write their
+buses in bus order. The admission path ends at flop inputs (skid pops, the
+steering register and the tracker's state), and the queue write enables and
+clock-gate enables start from the steering register, so they get a cycle of
+their own after the clock tree.
+
+
+Tile tracker
+------------
+
+For each box the tracker holds its state (idle, open, flushing), the sampled
+DEST_ID, BOX_SIZE and two TILE_COUNT values, a 16-bit tile count and a closed
+flag for each port, and an in-flight count. Each port has a two-bit note of
+the boxes its current tile has referenced. The in-flight count goes up by the
+in-range updates admitted to the box and down by the banks' ``commit_valid``
+pulses for it, up to four each way per cycle. The close-order check, the
+flush start and the finish follow the interface specification. The tracker
+sends ``flush_start``, ``flush_box`` and the sampled ``flush_dest_id`` to the
+compactor and returns the box to idle on ``flush_done``. The order error is a
+sticky flop cleared by core reset alone.
+
+
+Compactor and output FIFO
+-------------------------
+
+Banks 0 and 1 take flush reads on even cycles and banks 2 and 3 on odd cycles,
+by a free-running cycle parity, so accumulation keeps at least half of every
+read port. In its slot a bank reads the lowest-numbered touched word of the
+flushing box. A full box has 64 touched words per bank, so each slot pair gives
+two atoms a cycle and one flit a cycle.
+
+The compactor pulls the four RD outputs east and packs two atoms per flit in
+arrival order. RD cannot hold its data, so a flush read is issued only against
+a credit, the free FIFO entries less the flits in flight. A FIFO entry holds a
+flit's 212 bits of data, index, valid, last and box bits, and also the 16-bit
+destination ID. The ID must travel with the flit because the box's sampled
+values clear when its last flit enters the FIFO, and the box can reopen with a
+new DEST_ID while that flit still waits. An entry is therefore 228 bits. The
+compactor marks a flit last when it holds the box's final atoms, which it
+knows because the box's touch scan is empty and no read is in flight, so a full
+box needs no extra flit.
+
+FIFO depth. The depth follows from the issue-to-accept loop. A credit taken at
+issue returns only when a flit leaves the FIFO, so the FIFO must cover every
+flit that can be past the issue point, from the issue register through the
+SRAM read, RD, packing and the FIFO write, plus the ``pkt_ready`` path back to
+the credit count. We will take the stage count from the RTL and enter the
+depth here. Depth: *to be filled from the RTL*.
+
+
+Configuration and crossings
+---------------------------
+
+The configuration registers live in the ``cfg_clk`` domain. A push copies
+them into a 115-bit bundle register and runs a four-phase request and
+acknowledge, each way through a two-flop synchronizer. The core captures the
+held bundle when it sees the request, sets ``config_loaded`` and raises its
+acknowledge. Each side's reset returns its half of the handshake to idle.
+
+The configuration side keeps its own synchronized copy of the core's reset and
+starts a push when that copy falls. The fall of STATUS bit 0 cannot serve for
+this, because that bit stays set until a bundle has loaded, which needs the
+push. The configuration side also starts a push whenever STATUS bit 0 is set
+and no push runs, which covers a core reset too short to pass the
+synchronizer. The bundle register has no reset and loads only at the start of
+a push, so a configuration reset during a push cannot change the data the core
+is capturing.
+
+A counter read uses the same four-phase scheme with the counter index held
+stable. The core loads a 32-bit snapshot register and raises its acknowledge,
+and the configuration side copies the snapshot into ``csr_rdata``. The
+snapshot register has no reset, so a core reset during a read leaves either
+the old snapshot or a new one, never a partly cleared value. The core's half
+does not answer while the core is in reset. STATUS bits cross one by one
+through two-flop synchronizers. No other signal crosses.
+
+
+Floorplan
+---------
+
+The outline follows 56% utilization, counting standard cells, taps and macros
+over the core at the routed database. The first estimate is 50,000 placed
+cells at about 0.13 um2 each (6,500 um2) plus eight SRAMs of 8.36 x 33.6 um
+(280.9 um2 each, 2,247 um2). The 8,747 um2 at 56% give about 15,600 um2, or
+102 x 153 um at 3:2, taller than wide. The outline is fixed at RTL freeze.
+
+The four banks stand in one column between the west inputs and the east
+output, so every bank is equally far from both, and the two long edges take
+the pair-result and packet pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - west band
+     - pair-result pins, skid buffers, splitter, admission and a vertical
+       steering spine of four update buses, with each bank's queue at that
+       bank's height
+   * - centre column
+     - four bank tiles, each about 34 um high and 39 um wide
+   * - east band
+     - touch-bit scan, compactor, flit register, output FIFO and output
+       registers at the east pins
+   * - south band
+     - register port, configuration registers, synchronizers, clock and scan
+       pins
+
+In a bank tile the low SRAM ({y, x}) is mirrored with its pins east and the
+high SRAM (z) is not, so both data-pin edges face a channel of about 22 um.
+The channel holds about 300 um2 of cells (the slices, three adders, the select,
+the address pipeline and the SRAM-input delay cells), about 45% of its rows
+after the halos. The force operand and negate bit stay west of the low SRAM.
+RD, SUM, FWD1 and FWD2 (``rd_data_reg``, ``sum_reg``, ``fwd1_reg``,
+``fwd2_reg``) stand in bit-order columns in the channel, RD beside
+``rdata_out`` and SUM beside ``wdata_in``, placed and fixed by the slice
+script before global placement, and the routed database must keep each of them
+at its scripted site. Queue data crosses the low SRAM and RD data
+crosses the high SRAM on M6, the only horizontal signal layer over the macros,
+whose obstructions cover M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Pins
+     - Signals
+   * - west
+     - 186
+     - both pair-result ports (93 each)
+   * - east
+     - 258
+     - ``pkt_valid``, ``pkt_ready``, ``pkt_data``
+   * - south
+     - 110
+     - register port (73), clocks and resets (4), scan (33)
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The standard-cell
+rails are tied to straps on M8 and M9, and the block's supply pins are the M9
+straps. Every SRAM has a halo and a macro grid that reaches its M4 supply
+stripes from the upper straps.
+
+
+Clocking
+--------
+
+``clk`` enters on the south edge and drives the flops, the clock gates and the
+sixteen SRAM clock pins. We clock the SRAMs about 40 ps ahead of their bank
+registers. That covers part of the SRAM input hold and
+adds to the read path, and the channel keeps room for delay cells where skew is
+not enough. ``cfg_clk`` has a small tree in the south band. The port budgets
+count from the mean clock arrival at the registers, which the tree report
+gives to the node.
+
+Timing exceptions, each with its reason:
+
+- ``rst_n`` and ``cfg_rst_n`` reach only the first flop of their synchronizer,
+  so their delay is bounded to one period of their clock and hold is not
+  checked.
+- Paths between ``clk`` and ``cfg_clk`` end at a synchronizer's first flop or
+  at data held stable by a four-phase handshake, so they are bounded to one
+  core period without clock latency and hold is not checked.
+- ``scan_en`` is held at 0 in mode ``func``.
+
+
+DFT and clock gating
+--------------------
+
+Every flop but the first stage of the reset synchronizers is scanned. The
+flops are swapped to SDFH after the floorplan and stitched by location after
+the first global placement into sixteen chains, 15 in the core domain
+(chains 0 to 14) and one in the configuration domain (chain 15), so no chain
+crosses domains. ``scan_en`` gets a buffer tree. In the RTL it drives only the
+clock gates' test enable, and ``scan_out`` is tied to 0. Chain lengths:
+*pending*.
+
+Clock gates are ``ICGx1`` cells behind ``fre_clock_gate``, with the test enable
+on ``scan_en``. There is one per queue entry, one per bank data register group
+(data only), one per output FIFO entry and one per configuration register.
+Every gate's enable is its load condition or the domain's synchronized reset,
+so a synchronous reset always reaches the gated flops. Valid bits, forwarding
+tags, counters and state machines are never behind a gate.
+
+
+Sizes and margins
+-----------------
+
+We count the flops from the widths in this plan, and fill the last column
+from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Group
+     - Planned flops
+     - Synthesis
+   * - skid buffers, 2 ports x 2 entries x 92
+     - 368
+     - *pending*
+   * - steering register, 4 buses x 83
+     - 332
+     - *pending*
+   * - bank queues, 4 x 8 entries x 80 (depth 8)
+     - 2,560
+     - *pending*
+   * - bank pipelines, 4 x about 680 (I, R, D, RD, SUM, FWD1, FWD2, tags)
+     - 2,720
+     - *pending*
+   * - touch bits
+     - 512
+     - *pending*
+   * - admission and tile tracker state
+     - about 250
+     - *pending*
+   * - compactor, flit register and output FIFO (six entries of 228 assumed)
+     - about 1,900
+     - *pending*
+   * - counters and snapshot
+     - 192
+     - *pending*
+   * - configuration registers, bundle register, core copy
+     - 345
+     - *pending*
+   * - register port, handshakes, synchronizers
+     - about 100
+     - *pending*
+   * - total
+     - about 9,300
+     - *pending*
+
+As SDFH cells (0.3645 um2) the flops take about 3,400 um2, about half of the
+6,500 um2 of standard cells in the estimate. That leaves about 3,100 um2 for
+the other 40,700 cells, 0.076 um2 each on average. The first synthesis will
+show whether the 0.13 um2 average holds. Cell count: *pending*.
+
+We give the accumulate loop the allocation below at SS with 5% OCV, and keep
+the other half of the period for wire in the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Allocation
+   * - SUM clock-to-output into ``wdata_in`` (5 fF), FWD1 and the select
+     - 95 ps
+   * - 5:1 AND-OR select
+     - 45 ps
+   * - 32-bit adder with carry-in
+     - 220 ps
+   * - SUM setup
+     - 30 ps
+   * - setup uncertainty
+     - 27 ps
+   * - 5% OCV on the path
+     - 20 ps
+   * - total, of 889 ps
+     - about 440 ps
+
+The SRAM read path is an estimate, because the SRAM has only a typical view.
+``rdata_out`` comes 218 ps after the clock, or 240 ps with the 10% derate that
+we apply to that view. Wire to RD, RD setup and the uncertainty bring it to
+about 320 ps, against the period plus the 40 ps by which the SRAM clock leads.
+
+The SRAM inputs need 50 ps of hold in the typical view, plus 8 ps of hold
+uncertainty, at every corner (estimate). The early SRAM clock gives 40 ps, and
+the rest must come from clock-to-output and wire of the bank registers, which
+is marginal at FF, so delay cells go in the channel where needed.
+
+Admission is the longest control path, from the skid heads through the range
+check, the per-bank counts and the priority decision to the skid pops, the
+steering register and the tracker. It must meet 600 ps at placement, because
+the clock tree takes margin away later (the clock gates' clock pins arrive 70
+to 120 ps early and their enable setup is 40 to 65 ps at SS). Placed slack:
+*pending*.
+
+Static IR drop stays within 3% of each rail at the signed-off workload, with
+1.5 mW for each SRAM (estimate, typical view). SLVT cells are at most 32% of
+all cells, and LVT is unrestricted.
+
+Queue depth. A queue model with random banks, whole-pair admission and
+alternating priority gives these sustained figures without flushes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``QUEUE_DEPTH``
+     - Pairs per cycle
+   * - 4
+     - 1.53
+   * - 5
+     - 1.61
+   * - 6
+     - 1.67
+   * - 8
+     - 1.75
+   * - 16
+     - 1.87
+
+During a flush each bank keeps half its read port and depth 8 falls to about
+0.9. A full-box flush therefore costs about 64 cycles of full-rate
+accumulation, and a round of N pairs at rate r gives N / (N/r + 64). For
+rounds of a few thousand pairs, depth 5 falls below 1.6 and depth 6 stays above
+it (1.63 at 4,000 pairs). ``QUEUE_DEPTH`` is set after the first synthesis to
+the depth whose size comes nearest the estimate among the depths whose
+sustained figure with flushes, measured by the testbench, is at least 1.6.
+Chosen depth: *pending*.
+
+
+Timing modes and corners
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 14 40
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - Checks
+   * - ``func``
+     - ``clk`` 0.888889 ns, ``cfg_clk`` 4.0 ns, asynchronous
+     - 0
+     - setup and hold, port budgets
+   * - ``shift``
+     - ``clk`` and ``cfg_clk`` 10.0 ns
+     - 1
+     - setup and hold along the chains
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
+27 ps of setup uncertainty and 8 ps of hold uncertainty on every clock. The
+SRAM arcs carry a 10% derate on their typical-only view.
+
+
+What is measured where
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Measured by
+     - Result
+   * - sustained pairs per cycle
+     - testbench, workload run
+     - *pending*
+   * - commit bound, full-box flush, the cases where requests meet
+     - testbench assertions and directed runs
+     - *pending*
+   * - cells, flops, SLVT share, ``QUEUE_DEPTH``
+     - synthesis
+     - *pending*
+   * - channel density and global-route overflow
+     - floorplan check after the first placement
+     - *pending*
+   * - admission slack
+     - placed timing report
+     - *pending*
+   * - timing, IR drop, DRC and LVS
+     - sign-off
+     - *pending*
