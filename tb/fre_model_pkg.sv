@@ -1,0 +1,465 @@
+package fre_model_pkg;
+
+  // PAIR AND CONFIGURATION TYPES
+
+  typedef struct packed {
+    logic [8:0]  slot_i;
+    logic [8:0]  slot_j;
+    logic [23:0] force_x;
+    logic [23:0] force_y;
+    logic [23:0] force_z;
+    logic        tile_end;
+  } pair_t;
+
+  typedef struct packed {
+    logic                  enable;
+    logic [1:0][15:0]      dest_id;        // [box]
+    logic [1:0][8:0]       box_size;       // [box]
+    logic [1:0][1:0][15:0] tile_count;     // [port][box]
+  } config_t;
+
+  function automatic config_t reset_config();
+    config_t value;
+    value.enable = 1'b1;
+    for (int box = 0; box < 2; box++) begin
+      value.dest_id[box] = 16'h0;
+      value.box_size[box] = 9'd256;
+      for (int port = 0; port < 2; port++)
+        value.tile_count[port][box] = 16'd1;
+    end
+    return value;
+  endfunction
+
+  // RANDOM NUMBERS
+  // A private generator keeps the stimulus identical across simulators and seeds.
+
+  class fre_random;
+    logic [63:0] state;
+
+    function new(logic [63:0] seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0)
+        state = 64'h1;
+    endfunction
+
+    function logic [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[47:16];
+    endfunction
+
+    function int below(int limit);
+      if (limit <= 1)
+        return 0;
+      return int'(next() % limit);
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+  endclass
+
+  // ONE ROUND OF ONE BOX
+
+  class fre_round;
+    int          box;
+    int          number;
+    logic [15:0] dest_id;
+    logic [8:0]  box_size;
+    logic [15:0] tile_count [2];
+    bit          closed [2];
+    logic [95:0] sum [256];                // {z, y, x}
+    bit          touched [256];
+    bit          delivered [256];
+    int          touched_count;
+    int          delivered_count;
+    int          close_cycle;
+
+    function new(int box_index, int round_number, config_t settings);
+      box = box_index;
+      number = round_number;
+      dest_id = settings.dest_id[box_index];
+      box_size = settings.box_size[box_index];
+      for (int port = 0; port < 2; port++) begin
+        tile_count[port] = settings.tile_count[port][box_index];
+        closed[port] = (tile_count[port] == 0);
+      end
+      for (int atom = 0; atom < 256; atom++) begin
+        sum[atom] = '0;
+        touched[atom] = 0;
+        delivered[atom] = 0;
+      end
+      touched_count = 0;
+      delivered_count = 0;
+      close_cycle = -1;
+    endfunction
+
+    function bit both_closed();
+      return closed[0] && closed[1];
+    endfunction
+  endclass
+
+  // MODEL
+
+  class fre_model;
+    config_t     core_config;
+    fre_round    rounds [2][$];            // unflushed rounds per box, oldest first
+    int          next_number [2];
+    int          current_round [2][2];     // [port][box]
+    int          tiles_seen [2][2];        // [port][box]
+    bit          tile_referenced [2][2];    // [port][box]
+    bit          port_blocked [2];
+    int          flush_box;
+    bit          order_violation;
+    bit          allow_order_violation;
+
+    longint unsigned pairs_accepted;
+    longint unsigned flits_sent;
+    longint unsigned flushes;
+    longint unsigned range_errors;
+    longint unsigned rounds_flushed;
+    int          full_flushes;
+
+    int          cycle;
+    int          errors;
+    int          max_reports;
+    string       name;
+
+    function new();
+      core_config = reset_config();
+      errors = 0;
+      max_reports = 40;
+      cycle = 0;
+      allow_order_violation = 0;
+      rounds_flushed = 0;
+      full_flushes = 0;
+      name = "model";
+      reset();
+    endfunction
+
+    function void error(string text);
+      errors++;
+      if (errors <= max_reports)
+        $display("ERROR cycle %0d %s: %s", cycle, name, text);
+    endfunction
+
+    // core reset discards every round and every count
+    function void reset();
+      for (int box = 0; box < 2; box++) begin
+        rounds[box].delete();
+        next_number[box] = 0;
+        for (int port = 0; port < 2; port++) begin
+          current_round[port][box] = 0;
+          tiles_seen[port][box] = 0;
+          tile_referenced[port][box] = 0;
+        end
+      end
+      port_blocked[0] = 0;
+      port_blocked[1] = 0;
+      flush_box = -1;
+      order_violation = 0;
+      pairs_accepted = 0;
+      flits_sent = 0;
+      flushes = 0;
+      range_errors = 0;
+    endfunction
+
+    function void set_config(config_t settings);
+      core_config = settings;
+    endfunction
+
+    function fre_round find_round(int box, int number);
+      foreach (rounds[box][index])
+        if (rounds[box][index].number == number)
+          return rounds[box][index];
+      return null;
+    endfunction
+
+    // skip rounds that a zero tile count closed for this port at their opening
+    function void advance_port(int port, int box);
+      fre_round round;
+      forever begin
+        round = find_round(box, current_round[port][box]);
+        if (round == null || !round.closed[port])
+          return;
+        current_round[port][box]++;
+        tiles_seen[port][box] = 0;
+      end
+    endfunction
+
+    function fre_round open_round(int box);
+      fre_round round;
+      round = new(box, next_number[box], core_config);
+      next_number[box]++;
+      rounds[box].push_back(round);
+      for (int port = 0; port < 2; port++)
+        advance_port(port, box);
+      return round;
+    endfunction
+
+    // round of box that a pair on port belongs to, opened on first reference
+    function fre_round port_round(int port, int box);
+      fre_round round;
+      round = find_round(box, current_round[port][box]);
+      while (round == null) begin
+        if (current_round[port][box] < next_number[box]) begin
+          error($sformatf("port %0d box %0d round %0d already flushed", port, box, current_round[port][box]));
+          return null;
+        end
+        void'(open_round(box));
+        round = find_round(box, current_round[port][box]);
+      end
+      if (round.tile_count[port] == 0)
+        error($sformatf("stimulus: port %0d references box %0d whose tile count for it is zero", port, box));
+      return round;
+    endfunction
+
+    function void accumulate(fre_round round, logic [7:0] atom, pair_t pair, bit negate);
+      logic [31:0] component [3];
+      logic [23:0] force_value [3];
+      force_value[0] = pair.force_x;
+      force_value[1] = pair.force_y;
+      force_value[2] = pair.force_z;
+      if ({1'b0, atom} >= round.box_size) begin
+        range_errors++;
+        return;
+      end
+      for (int axis = 0; axis < 3; axis++) begin
+        component[axis] = {{8{force_value[axis][23]}}, force_value[axis]};
+        if (negate)
+          component[axis] = -component[axis];
+        round.sum[atom][axis*32 +: 32] = round.sum[atom][axis*32 +: 32] + component[axis];
+      end
+      if (!round.touched[atom]) begin
+        round.touched[atom] = 1;
+        round.touched_count++;
+      end
+    endfunction
+
+    // oldest round of box not yet closed by both ports
+    function fre_round unclosed_round(int box);
+      foreach (rounds[box][index])
+        if (!rounds[box][index].both_closed())
+          return rounds[box][index];
+      return null;
+    endfunction
+
+    // a pair that would close boxes in the opposite order from the other port
+    function bit breaks_order(int port, bit closes [2], bit other_closed [2]);
+      int other;
+      fre_round other_round;
+      other = 1 - port;
+      for (int box = 0; box < 2; box++) begin
+        if (!closes[box] || closes[1 - box])
+          continue;
+        other_round = unclosed_round(1 - box);
+        if (other_round == null)
+          continue;
+        if (other_round.closed[other] && !other_round.closed[port] && !other_closed[box])
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // a pair taken on port (handshake at the coming edge)
+    function void accept(int port, pair_t pair);
+      fre_round round_i;
+      fre_round round_j;
+      fre_round round;
+      bit closes [2];
+      bit other_closed [2];
+      bit referenced [2];
+      int box_i;
+      int box_j;
+      int count;
+
+      pairs_accepted++;
+      if (port_blocked[port])
+        return;
+
+      box_i = pair.slot_i[8];
+      box_j = pair.slot_j[8];
+
+      // closing decision before the pair takes effect; a held pair opens nothing
+      referenced[0] = tile_referenced[port][0];
+      referenced[1] = tile_referenced[port][1];
+      referenced[box_i] = 1;
+      referenced[box_j] = 1;
+      for (int box = 0; box < 2; box++) begin
+        closes[box] = 0;
+        other_closed[box] = 0;
+        if (pair.tile_end && referenced[box]) begin
+          round = find_round(box, current_round[port][box]);
+          count = (round != null) ? round.tile_count[port] : core_config.tile_count[port][box];
+          closes[box] = (tiles_seen[port][box] + 1 == count);
+          other_closed[box] = (round != null) ? round.closed[1 - port] : (core_config.tile_count[1 - port][box] == 0);
+        end
+      end
+      if (breaks_order(port, closes, other_closed)) begin
+        order_violation = 1;
+        port_blocked[port] = 1;
+        if (!allow_order_violation)
+          error($sformatf("stimulus: port %0d closes boxes out of order", port));
+        return;
+      end
+
+      round_i = port_round(port, box_i);
+      round_j = port_round(port, box_j);
+      if (round_i == null || round_j == null)
+        return;
+      accumulate(round_i, pair.slot_i[7:0], pair, 1'b0);
+      accumulate(round_j, pair.slot_j[7:0], pair, 1'b1);
+      tile_referenced[port][box_i] = 1;
+      tile_referenced[port][box_j] = 1;
+
+      if (pair.tile_end) begin
+        for (int box = 0; box < 2; box++) begin
+          if (!tile_referenced[port][box])
+            continue;
+          round = find_round(box, current_round[port][box]);
+          if (round == null) begin
+            error($sformatf("port %0d box %0d tile end with no open round", port, box));
+            continue;
+          end
+          tiles_seen[port][box]++;
+          if (tiles_seen[port][box] > round.tile_count[port])
+            error($sformatf("stimulus: port %0d box %0d tile count overrun", port, box));
+          if (closes[box]) begin
+            round.closed[port] = 1;
+            if (round.both_closed())
+              round.close_cycle = cycle;
+            current_round[port][box]++;
+            tiles_seen[port][box] = 0;
+            advance_port(port, box);
+          end
+          tile_referenced[port][box] = 0;
+        end
+      end
+    endfunction
+
+    // a flit taken on the packet port (handshake at the coming edge)
+    function void take_flit(logic [255:0] flit);
+      fre_round round;
+      int box;
+      bit last;
+      bit valid [2];
+      logic [7:0] atom;
+      logic [95:0] data;
+
+      flits_sent++;
+      box = flit[211];
+      last = flit[210];
+      valid[0] = flit[208];
+      valid[1] = flit[209];
+
+      if (flush_box >= 0 && box != flush_box) begin
+        error($sformatf("flit of box %0d inside the flush of box %0d", box, flush_box));
+        return;
+      end
+      if (rounds[box].size() == 0) begin
+        error($sformatf("flit of box %0d with no open round: %h", box, flit));
+        return;
+      end
+      round = rounds[box][0];
+      if (!round.both_closed()) begin
+        error($sformatf("flit of box %0d round %0d before both ports closed it (closed %0d%0d)", box, round.number, round.closed[0], round.closed[1]));
+        return;
+      end
+      flush_box = box;
+
+      if (flit[239:212] != 0)
+        error($sformatf("flit reserved bits not zero: %h", flit[239:212]));
+      if (flit[255:240] !== round.dest_id)
+        error($sformatf("flit destination %h, expected %h (box %0d round %0d)", flit[255:240], round.dest_id, box, round.number));
+      if (valid[1] && !valid[0])
+        error("flit with atom 1 valid and atom 0 not");
+      if (!last && !(valid[0] && valid[1]))
+        error("flit before the last one not full");
+
+      for (int slot = 0; slot < 2; slot++) begin
+        atom = flit[192 + slot*8 +: 8];
+        data = flit[slot*96 +: 96];
+        if (!valid[slot]) begin
+          if (atom != 0 || data != 0)
+            error($sformatf("invalid atom %0d fields not zero: index %h data %h", slot, atom, data));
+          continue;
+        end
+        if (!round.touched[atom]) begin
+          error($sformatf("box %0d round %0d atom %0d sent but never touched", box, round.number, atom));
+          continue;
+        end
+        if (round.delivered[atom]) begin
+          error($sformatf("box %0d round %0d atom %0d sent twice", box, round.number, atom));
+          continue;
+        end
+        round.delivered[atom] = 1;
+        round.delivered_count++;
+        if (data !== round.sum[atom])
+          error($sformatf("box %0d round %0d atom %0d sum z %h y %h x %h, expected z %h y %h x %h", box, round.number, atom,
+                          data[95:64], data[63:32], data[31:0],
+                          round.sum[atom][95:64], round.sum[atom][63:32], round.sum[atom][31:0]));
+      end
+
+      if (last) begin
+        if (round.delivered_count != round.touched_count) begin
+          error($sformatf("box %0d round %0d flush ended with %0d of %0d atoms", box, round.number, round.delivered_count, round.touched_count));
+          for (int index = 0; index < 256; index++)
+            if (round.touched[index] && !round.delivered[index] && errors <= max_reports)
+              $display("  missing atom %0d", index);
+        end
+        if (round.touched_count == 256)
+          full_flushes++;
+        void'(rounds[box].pop_front());
+        flush_box = -1;
+        flushes++;
+        rounds_flushed++;
+      end
+    endfunction
+
+    // every round ever opened has left
+    function bit idle();
+      return rounds[0].size() == 0 && rounds[1].size() == 0;
+    endfunction
+
+    // rounds closed by both ports and still waiting for their flush
+    function int closed_waiting();
+      int count;
+      count = 0;
+      for (int box = 0; box < 2; box++)
+        foreach (rounds[box][index])
+          if (rounds[box][index].both_closed())
+            count++;
+      return count;
+    endfunction
+
+    // STATUS in a quiet state (nothing in flight, no flush running)
+    function logic [31:0] quiet_status();
+      logic [31:0] value;
+      fre_round round;
+      value = '0;
+      value[1] = order_violation;
+      for (int box = 0; box < 2; box++) begin
+        if (rounds[box].size() == 0)
+          continue;
+        round = rounds[box][0];
+        value[4 + box*4] = 1'b1;
+        value[5 + box*4] = round.closed[0];
+        value[6 + box*4] = round.closed[1];
+      end
+      return value;
+    endfunction
+
+    function string describe();
+      string text;
+      text = "";
+      for (int box = 0; box < 2; box++)
+        foreach (rounds[box][index])
+          text = {text, $sformatf(" box%0d.round%0d(closed %0d%0d touched %0d sent %0d)", box, rounds[box][index].number,
+                                   rounds[box][index].closed[0], rounds[box][index].closed[1],
+                                   rounds[box][index].touched_count, rounds[box][index].delivered_count)};
+      return text;
+    endfunction
+  endclass
+
+endpackage
