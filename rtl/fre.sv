@@ -69,12 +69,23 @@ module fre #(
   logic [1:0][8:0]       config_box_size;
   logic [1:0][1:0][15:0] config_tile_count;
 
+  // BOX STATE FOR THE FRONT END
+  logic [1:0][8:0] box_size_next;
+  logic [1:0]      box_sampling;
+  logic [1:0]      open_wait;
+  logic            bundle_ack;
+
   // INPUT STAGES
   logic        head0_valid;
   logic [8:0]  head0_slot_i;
   logic [8:0]  head0_slot_j;
   logic [71:0] head0_force;
   logic        head0_tile_end;
+  logic        head0_in_range_i;
+  logic        head0_in_range_j;
+  logic [3:0]  head0_bank_hot_i;
+  logic [3:0]  head0_bank_hot_j;
+  logic [1:0]  head0_refs;
   logic        pop0;
   logic        pr0_accept;
   logic        pr0_stall;
@@ -83,59 +94,81 @@ module fre #(
   logic [8:0]  head1_slot_j;
   logic [71:0] head1_force;
   logic        head1_tile_end;
+  logic        head1_in_range_i;
+  logic        head1_in_range_j;
+  logic [3:0]  head1_bank_hot_i;
+  logic [3:0]  head1_bank_hot_j;
+  logic [1:0]  head1_refs;
   logic        pop1;
   logic        pr1_accept;
   logic        pr1_stall;
 
   fre_input_stage u_input0 (
-    .clk           (clk),
-    .reset         (core_reset),
-    .config_loaded (config_loaded),
-    .config_enable (config_enable),
-    .in_valid      (pr0_valid),
-    .in_ready      (pr0_ready),
-    .in_slot_i     (pr0_slot_i),
-    .in_slot_j     (pr0_slot_j),
-    .in_force_x    (pr0_force_x),
-    .in_force_y    (pr0_force_y),
-    .in_force_z    (pr0_force_z),
-    .in_tile_end   (pr0_tile_end),
-    .head_valid    (head0_valid),
-    .head_slot_i   (head0_slot_i),
-    .head_slot_j   (head0_slot_j),
-    .head_force    (head0_force),
-    .head_tile_end (head0_tile_end),
-    .pop           (pop0),
-    .accept        (pr0_accept),
-    .stall         (pr0_stall)
+    .clk             (clk),
+    .reset           (core_reset),
+    .config_loaded   (config_loaded),
+    .config_enable   (config_enable),
+    .test_enable     (scan_en),
+    .in_valid        (pr0_valid),
+    .in_ready        (pr0_ready),
+    .in_slot_i       (pr0_slot_i),
+    .in_slot_j       (pr0_slot_j),
+    .in_force_x      (pr0_force_x),
+    .in_force_y      (pr0_force_y),
+    .in_force_z      (pr0_force_z),
+    .in_tile_end     (pr0_tile_end),
+    .config_box_size (config_box_size),
+    .box_size_next   (box_size_next),
+    .box_sampling    (box_sampling),
+    .head_valid      (head0_valid),
+    .head_slot_i     (head0_slot_i),
+    .head_slot_j     (head0_slot_j),
+    .head_force      (head0_force),
+    .head_tile_end   (head0_tile_end),
+    .head_in_range_i (head0_in_range_i),
+    .head_in_range_j (head0_in_range_j),
+    .head_bank_hot_i (head0_bank_hot_i),
+    .head_bank_hot_j (head0_bank_hot_j),
+    .head_refs       (head0_refs),
+    .pop             (pop0),
+    .accept          (pr0_accept),
+    .stall           (pr0_stall)
   );
 
   fre_input_stage u_input1 (
-    .clk           (clk),
-    .reset         (core_reset),
-    .config_loaded (config_loaded),
-    .config_enable (config_enable),
-    .in_valid      (pr1_valid),
-    .in_ready      (pr1_ready),
-    .in_slot_i     (pr1_slot_i),
-    .in_slot_j     (pr1_slot_j),
-    .in_force_x    (pr1_force_x),
-    .in_force_y    (pr1_force_y),
-    .in_force_z    (pr1_force_z),
-    .in_tile_end   (pr1_tile_end),
-    .head_valid    (head1_valid),
-    .head_slot_i   (head1_slot_i),
-    .head_slot_j   (head1_slot_j),
-    .head_force    (head1_force),
-    .head_tile_end (head1_tile_end),
-    .pop           (pop1),
-    .accept        (pr1_accept),
-    .stall         (pr1_stall)
+    .clk             (clk),
+    .reset           (core_reset),
+    .config_loaded   (config_loaded),
+    .config_enable   (config_enable),
+    .test_enable     (scan_en),
+    .in_valid        (pr1_valid),
+    .in_ready        (pr1_ready),
+    .in_slot_i       (pr1_slot_i),
+    .in_slot_j       (pr1_slot_j),
+    .in_force_x      (pr1_force_x),
+    .in_force_y      (pr1_force_y),
+    .in_force_z      (pr1_force_z),
+    .in_tile_end     (pr1_tile_end),
+    .config_box_size (config_box_size),
+    .box_size_next   (box_size_next),
+    .box_sampling    (box_sampling),
+    .head_valid      (head1_valid),
+    .head_slot_i     (head1_slot_i),
+    .head_slot_j     (head1_slot_j),
+    .head_force      (head1_force),
+    .head_tile_end   (head1_tile_end),
+    .head_in_range_i (head1_in_range_i),
+    .head_in_range_j (head1_in_range_j),
+    .head_bank_hot_i (head1_bank_hot_i),
+    .head_bank_hot_j (head1_bank_hot_j),
+    .head_refs       (head1_refs),
+    .pop             (pop1),
+    .accept          (pr1_accept),
+    .stall           (pr1_stall)
   );
 
   // ADMISSION
   logic [3:0][FREE_WIDTH-1:0] queue_free_count;
-  logic [1:0][8:0]            box_size;
   logic [1:0][1:0]            port_closed;
   logic [1:0][1:0]            one_left;
   logic [1:0][1:0]            tile_refs;
@@ -157,24 +190,35 @@ module fre #(
   ) u_admission (
     .clk               (clk),
     .reset             (core_reset),
+    .test_enable       (scan_en),
     .head0_valid       (head0_valid),
     .head0_slot_i      (head0_slot_i),
     .head0_slot_j      (head0_slot_j),
     .head0_force       (head0_force),
     .head0_tile_end    (head0_tile_end),
+    .head0_in_range_i  (head0_in_range_i),
+    .head0_in_range_j  (head0_in_range_j),
+    .head0_bank_hot_i  (head0_bank_hot_i),
+    .head0_bank_hot_j  (head0_bank_hot_j),
+    .head0_refs        (head0_refs),
     .pop0              (pop0),
     .head1_valid       (head1_valid),
     .head1_slot_i      (head1_slot_i),
     .head1_slot_j      (head1_slot_j),
     .head1_force       (head1_force),
     .head1_tile_end    (head1_tile_end),
+    .head1_in_range_i  (head1_in_range_i),
+    .head1_in_range_j  (head1_in_range_j),
+    .head1_bank_hot_i  (head1_bank_hot_i),
+    .head1_bank_hot_j  (head1_bank_hot_j),
+    .head1_refs        (head1_refs),
     .pop1              (pop1),
     .queue_free_count  (queue_free_count),
-    .box_size          (box_size),
     .port_closed       (port_closed),
     .one_left          (one_left),
     .tile_refs         (tile_refs),
     .order_blocked     (order_blocked),
+    .open_wait         (open_wait),
     .admit             (admit),
     .admit_refs        (admit_refs),
     .admit_tile_end    (admit_tile_end),
@@ -209,11 +253,14 @@ module fre #(
     .config_dest_id    (config_dest_id),
     .config_box_size   (config_box_size),
     .config_tile_count (config_tile_count),
+    .bundle_ack        (bundle_ack),
     .admit             (admit),
     .admit_refs        (admit_refs),
     .admit_tile_end    (admit_tile_end),
     .order_violation   (order_violation),
-    .box_size          (box_size),
+    .box_size_next     (box_size_next),
+    .box_sampling      (box_sampling),
+    .open_wait         (open_wait),
     .port_closed       (port_closed),
     .one_left          (one_left),
     .tile_refs         (tile_refs),
@@ -388,7 +435,6 @@ module fre #(
   // CLOCK DOMAIN CROSSINGS
   logic         bundle_req;
   logic [114:0] bundle_data;
-  logic         bundle_ack;
   logic         counter_req;
   logic [2:0]   counter_index;
   logic         counter_ack;

@@ -4,27 +4,38 @@ module fre_admission #(
 ) (
   input  logic                                        clk,
   input  logic                                        reset,
+  input  logic                                        test_enable,
 
   input  logic                                        head0_valid,
   input  logic [8:0]                                  head0_slot_i,
   input  logic [8:0]                                  head0_slot_j,
   input  logic [71:0]                                 head0_force,
   input  logic                                        head0_tile_end,
+  input  logic                                        head0_in_range_i,
+  input  logic                                        head0_in_range_j,
+  input  logic [3:0]                                  head0_bank_hot_i,
+  input  logic [3:0]                                  head0_bank_hot_j,
+  input  logic [1:0]                                  head0_refs,
   output logic                                        pop0,
   input  logic                                        head1_valid,
   input  logic [8:0]                                  head1_slot_i,
   input  logic [8:0]                                  head1_slot_j,
   input  logic [71:0]                                 head1_force,
   input  logic                                        head1_tile_end,
+  input  logic                                        head1_in_range_i,
+  input  logic                                        head1_in_range_j,
+  input  logic [3:0]                                  head1_bank_hot_i,
+  input  logic [3:0]                                  head1_bank_hot_j,
+  input  logic [1:0]                                  head1_refs,
   output logic                                        pop1,
 
   input  logic [3:0][$clog2(QUEUE_DEPTH + 1) - 1:0]   queue_free_count,
 
-  input  logic [1:0][8:0]                             box_size,       // [box], the size in force
   input  logic [1:0][1:0]                             port_closed,    // [port][box]
   input  logic [1:0][1:0]                             one_left,       // [port][box], next tile end closes
   input  logic [1:0][1:0]                             tile_refs,      // [port][box]
   input  logic [1:0]                                  order_blocked,  // [port]
+  input  logic [1:0]                                  open_wait,      // [box], may not open this cycle
   output logic [1:0]                                  admit,          // [port]
   output logic [1:0][1:0]                             admit_refs,     // [port][box]
   output logic [1:0]                                  admit_tile_end, // [port]
@@ -54,60 +65,18 @@ module fre_admission #(
   assign head_force = {head1_force, head0_force};
   assign head_tile_end = {head1_tile_end, head0_tile_end};
 
-  // BOX REFERENCES AND RANGE CHECK
-  logic [1:0][1:0] refs;       // [port][box]
-  logic [1:0][1:0] below_i;    // [port][box]
-  logic [1:0][1:0] below_j;    // [port][box]
+  // BOX REFERENCES AND RANGE FLAGS
+  logic [1:0][1:0] refs;         // [port][box]
   logic [1:0]      in_range_i;
   logic [1:0]      in_range_j;
+  logic [1:0][3:0] bank_hot_i;   // [port][bank]
+  logic [1:0][3:0] bank_hot_j;   // [port][bank]
 
-  // Both boxes are compared in parallel and the slot's box bit picks the
-  // result, which keeps the size mux off the admission path.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      for (int b = 0; b < 2; b++) begin
-        refs[p][b] = (head_slot_i[p][8] == 1'(b)) || (head_slot_j[p][8] == 1'(b));
-        below_i[p][b] = box_size[b][8] || (head_slot_i[p][7:0] < box_size[b][7:0]);
-        below_j[p][b] = box_size[b][8] || (head_slot_j[p][7:0] < box_size[b][7:0]);
-      end
-      in_range_i[p] = below_i[p][head_slot_i[p][8]];
-      in_range_j[p] = below_j[p][head_slot_j[p][8]];
-    end
-  end
-
-  // QUEUE SPACE
-  // Space is free count less the steering entries for the bank. It is kept
-  // as a thermometer (space_at_least) built from free count thresholds and
-  // the entry count, in parallel rather than through a subtractor.
-  logic [3:0][3:0]             steer_hit;        // [bus][bank], one-hot bank of each bus
-  logic [3:0][4:0]             entries_at_least; // [bank][entries]
-  logic [3:0][QUEUE_DEPTH+4:0] free_at_least;    // [bank][slots]
-  logic [3:0][4:1]             space_at_least;   // [bank][updates]
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic [3:0] hits;
-      for (int u = 0; u < 4; u++) begin
-        hits[u] = steer_valid[u] && steer_hit[u][k];
-      end
-      entries_at_least[k][0] = 1'b1;
-      entries_at_least[k][1] = |hits;
-      entries_at_least[k][2] = (hits[0] && (hits[1] || hits[2] || hits[3])) || (hits[1] && (hits[2] || hits[3])) || (hits[2] && hits[3]);
-      entries_at_least[k][3] = (hits[0] && hits[1] && (hits[2] || hits[3])) || (hits[2] && hits[3] && (hits[0] || hits[1]));
-      entries_at_least[k][4] = &hits;
-      for (int m = 0; m <= QUEUE_DEPTH + 4; m++) begin
-        free_at_least[k][m] = (m <= QUEUE_DEPTH) && (queue_free_count[k] >= FREE_WIDTH'(m));
-      end
-      for (int n = 1; n <= 4; n++) begin
-        space_at_least[k][n] = 1'b1;
-        for (int c = 0; c <= 4; c++) begin
-          if (entries_at_least[k][c] && !free_at_least[k][c + n]) begin
-            space_at_least[k][n] = 1'b0;
-          end
-        end
-      end
-    end
-  end
+  assign refs = {head1_refs, head0_refs};
+  assign in_range_i = {head1_in_range_i, head0_in_range_i};
+  assign in_range_j = {head1_in_range_j, head0_in_range_j};
+  assign bank_hot_i = {head1_bank_hot_i, head0_bank_hot_i};
+  assign bank_hot_j = {head1_bank_hot_j, head0_bank_hot_j};
 
   // NEED PER BANK
   logic [1:0][3:0] need_one;   // [port][bank], at least one update
@@ -116,8 +85,32 @@ module fre_admission #(
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < 4; k++) begin
-        need_one[p][k] = (in_range_i[p] && (head_slot_i[p][1:0] == 2'(k))) || (in_range_j[p] && (head_slot_j[p][1:0] == 2'(k)));
-        need_two[p][k] = in_range_i[p] && (head_slot_i[p][1:0] == 2'(k)) && in_range_j[p] && (head_slot_j[p][1:0] == 2'(k));
+        need_one[p][k] = (in_range_i[p] && bank_hot_i[p][k]) || (in_range_j[p] && bank_hot_j[p][k]);
+        need_two[p][k] = in_range_i[p] && bank_hot_i[p][k] && in_range_j[p] && bank_hot_j[p][k];
+      end
+    end
+  end
+
+  // QUEUE SPACE
+  // Space is the free count less the updates for the bank in the steering
+  // register. Both are kept as thresholds (at least m), the entries in a
+  // register of their own, so the space needs no subtractor.
+  logic [3:0][4:1]             steer_at_least;   // [bank][updates], valid steering updates
+  logic [3:0][QUEUE_DEPTH+4:0] free_at_least;    // [bank][slots]
+  logic [3:0][4:1]             space_at_least;   // [bank][updates]
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int m = 0; m <= QUEUE_DEPTH + 4; m++) begin
+        free_at_least[k][m] = (m <= QUEUE_DEPTH) && (queue_free_count[k] >= FREE_WIDTH'(m));
+      end
+      for (int n = 1; n <= 4; n++) begin
+        space_at_least[k][n] = free_at_least[k][n];
+        for (int c = 1; c <= 4; c++) begin
+          if (steer_at_least[k][c] && !free_at_least[k][c + n]) begin
+            space_at_least[k][n] = 1'b0;
+          end
+        end
       end
     end
   end
@@ -152,15 +145,17 @@ module fre_admission #(
 
   // HOLD RULES
   logic [1:0]      closed_hold;
+  logic [1:0]      open_hold;
   logic [1:0][1:0] closes;          // [port][box], a tile end that would close the box
   logic [1:0]      breaks_order;
   logic            port0_eligible;
-  logic [1:0]      port0_closed_after;
+  logic [1:0]      port1_breaks_if; // [port 0 eligible]
   logic [1:0]      admissible;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       closed_hold[p] = |(refs[p] & port_closed[p]);
+      open_hold[p] = |(refs[p] & open_wait);
       for (int b = 0; b < 2; b++) begin
         closes[p][b] = head_tile_end[p] && (tile_refs[p][b] || refs[p][b]) && one_left[p][b] && !port_closed[p][b];
       end
@@ -172,23 +167,31 @@ module fre_admission #(
         breaks_order[0] = 1'b1;
       end
     end
+    port0_eligible = head_valid[0] && !closed_hold[0] && !order_blocked[0] && !breaks_order[0];
 
     // Port 1 is checked against port 0 as if port 0's pair went first, so
     // when both heads close different boxes in one cycle port 1 offends.
-    port0_eligible = head_valid[0] && !closed_hold[0] && !order_blocked[0] && !breaks_order[0];
-    for (int b = 0; b < 2; b++) begin
-      port0_closed_after[b] = port_closed[0][b] || (port0_eligible && closes[0][b]);
-    end
-    breaks_order[1] = 1'b0;
-    for (int b = 0; b < 2; b++) begin
-      if (closes[1][b] && !closes[1][1 - b] && !port_closed[1][1 - b] && port0_closed_after[1 - b] && !port0_closed_after[b]) begin
-        breaks_order[1] = 1'b1;
+    // Both outcomes of port 0 are worked out beside its own check, which
+    // then only selects one.
+    for (int e = 0; e < 2; e++) begin
+      logic [1:0] port0_closed_after;
+      for (int b = 0; b < 2; b++) begin
+        port0_closed_after[b] = port_closed[0][b] || ((e == 1) && closes[0][b]);
+      end
+      port1_breaks_if[e] = 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        if (closes[1][b] && !closes[1][1 - b] && !port_closed[1][1 - b] && port0_closed_after[1 - b] && !port0_closed_after[b]) begin
+          port1_breaks_if[e] = 1'b1;
+        end
       end
     end
+    breaks_order[1] = port1_breaks_if[port0_eligible];
 
+    // A pair held for one cycle by a box that may not open yet is still seen
+    // by the order rule as if it went, as it would have without the wait.
     for (int p = 0; p < 2; p++) begin
       order_violation[p] = head_valid[p] && !closed_hold[p] && !order_blocked[p] && breaks_order[p];
-      admissible[p] = head_valid[p] && !closed_hold[p] && !order_blocked[p] && !breaks_order[p];
+      admissible[p] = head_valid[p] && !closed_hold[p] && !open_hold[p] && !order_blocked[p] && !breaks_order[p];
     end
   end
 
@@ -200,17 +203,15 @@ module fre_admission #(
 
   assign alone = admissible & fit_alone;
 
+  // Unless both go, the priority port goes when it fits alone, and the
+  // other port only when the priority port cannot go.
   always_comb begin
-    go = 2'b00;
-    priority_next = priority_port;
-    if (admissible[0] && admissible[1] && fit_both) begin
-      go = 2'b11;
-    end else if (alone[priority_port]) begin
-      go[priority_port] = 1'b1;
-      priority_next = !priority_port;
-    end else if (alone[!priority_port]) begin
-      go[!priority_port] = 1'b1;
+    logic both;
+    both = admissible[0] && admissible[1] && fit_both;
+    for (int p = 0; p < 2; p++) begin
+      go[p] = both || (alone[p] && ((priority_port == 1'(p)) || !alone[1 - p]));
     end
+    priority_next = priority_port ^ (!both && alone[priority_port]);
   end
 
   assign pop0 = go[0];
@@ -221,38 +222,72 @@ module fre_admission #(
 
   // STEERING REGISTER
   // Bus 2p carries slot i of port p and bus 2p+1 its slot j. Only the valid
-  // bits depend on the admission result, the fields follow the heads.
-  logic [3:0] range_drop;
+  // bits and the bank thresholds depend on the admission result.
+  logic [3:0]      range_drop;
+  logic [3:0][4:1] steer_at_least_next;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      steer_at_least_next[k][1] = (go[0] && need_one[0][k]) || (go[1] && need_one[1][k]);
+      steer_at_least_next[k][2] = (go[0] && need_two[0][k]) || (go[1] && need_two[1][k]) ||
+                                  (go[0] && go[1] && need_one[0][k] && need_one[1][k]);
+      steer_at_least_next[k][3] = go[0] && go[1] && ((need_two[0][k] && need_one[1][k]) || (need_one[0][k] && need_two[1][k]));
+      steer_at_least_next[k][4] = go[0] && go[1] && need_two[0][k] && need_two[1][k];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       priority_port <= 1'b0;
       steer_valid <= '0;
-      steer_bank <= '0;
-      steer_hit <= '0;
-      steer_box <= '0;
-      steer_word <= '0;
-      steer_force <= '0;
+      steer_at_least <= '0;
       range_drop <= '0;
     end else begin
       priority_port <= priority_next;
+      steer_at_least <= steer_at_least_next;
       for (int p = 0; p < 2; p++) begin
         steer_valid[2 * p] <= go[p] && in_range_i[p];
         steer_valid[2 * p + 1] <= go[p] && in_range_j[p];
-        steer_bank[2 * p] <= head_slot_i[p][1:0];
-        steer_bank[2 * p + 1] <= head_slot_j[p][1:0];
-        steer_hit[2 * p] <= 4'b0001 << head_slot_i[p][1:0];
-        steer_hit[2 * p + 1] <= 4'b0001 << head_slot_j[p][1:0];
-        steer_box[2 * p] <= head_slot_i[p][8];
-        steer_box[2 * p + 1] <= head_slot_j[p][8];
-        steer_word[2 * p] <= head_slot_i[p][7:2];
-        steer_word[2 * p + 1] <= head_slot_j[p][7:2];
-        steer_force[2 * p] <= head_force[p];
-        steer_force[2 * p + 1] <= head_force[p];
         range_drop[2 * p] <= go[p] && !in_range_i[p];
         range_drop[2 * p + 1] <= go[p] && !in_range_j[p];
       end
     end
+  end
+
+  // The fields of a port's two buses load from its head whenever the head is
+  // valid, admitted or not, behind one clock gate.
+  for (genvar p = 0; p < 2; p++) begin : g_steer
+    logic             steer_clock;
+    logic [1:0][1:0]  bank_reg;    // [slot]
+    logic [1:0]       box_reg;     // [slot]
+    logic [1:0][5:0]  word_reg;    // [slot]
+    logic [1:0][71:0] force_reg;   // [slot]
+
+    fre_clock_gate u_steer_gate (
+      .clk         (clk),
+      .enable      (head_valid[p] | reset),
+      .test_enable (test_enable),
+      .gated_clock (steer_clock)
+    );
+
+    always_ff @(posedge steer_clock) begin
+      if (reset) begin
+        bank_reg <= '0;
+        box_reg <= '0;
+        word_reg <= '0;
+        force_reg <= '0;
+      end else begin
+        bank_reg <= {head_slot_j[p][1:0], head_slot_i[p][1:0]};
+        box_reg <= {head_slot_j[p][8], head_slot_i[p][8]};
+        word_reg <= {head_slot_j[p][7:2], head_slot_i[p][7:2]};
+        force_reg <= {head_force[p], head_force[p]};
+      end
+    end
+
+    assign steer_bank[2 * p +: 2] = bank_reg;
+    assign steer_box[2 * p +: 2] = box_reg;
+    assign steer_word[2 * p +: 2] = word_reg;
+    assign steer_force[2 * p +: 2] = force_reg;
   end
 
   assign steer_neg = 4'b1010;

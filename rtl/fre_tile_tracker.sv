@@ -8,12 +8,15 @@ module fre_tile_tracker #(
   input  logic [1:0][15:0]      config_dest_id,     // [box]
   input  logic [1:0][8:0]       config_box_size,    // [box]
   input  logic [1:0][1:0][15:0] config_tile_count,  // [port][box]
+  input  logic                  bundle_ack,         // rises at the edge that loads the configuration copy
 
   input  logic [1:0]            admit,              // [port]
   input  logic [1:0][1:0]       admit_refs,         // [port][box]
   input  logic [1:0]            admit_tile_end,     // [port]
   input  logic [1:0]            order_violation,    // [port]
-  output logic [1:0][8:0]       box_size,           // [box], the size in force
+  output logic [1:0][8:0]       box_size_next,      // [box], the size in force next cycle
+  output logic [1:0]            box_sampling,       // [box], the size follows the configuration copy
+  output logic [1:0]            open_wait,          // [box], may not open this cycle
   output logic [1:0][1:0]       port_closed,        // [port][box]
   output logic [1:0][1:0]       one_left,           // [port][box], next tile end closes
   output logic [1:0][1:0]       tile_refs,          // [port][box]
@@ -42,29 +45,58 @@ module fre_tile_tracker #(
 
   // BOX STATE
   // The size, destination and tile registers follow the configuration copy
-  // one cycle late while their box is idle, and freeze when it opens. The
-  // opening pair is thus checked against exactly the values the box keeps,
-  // and the admission path starts at flops instead of a mux on box state.
-  logic [1:0][1:0][15:0]           tiles_left;        // [port][box]
-  logic [1:0][1:0]                 tiles_two_left;    // [port][box]
+  // while their box is idle and freeze once it is open. The skid buffers
+  // check ranges a cycle ahead, against the size that the register will hold
+  // in the next cycle.
+  logic [1:0][8:0]                 box_size;
   logic [1:0][15:0]                dest_id;
+  logic [1:0][1:0][15:0]           tiles_left;        // [port][box]
+  logic [1:0][1:0]                 tile_pending;      // [port][box]
+  logic [1:0][1:0]                 tiles_none_left;   // [port][box]
+  logic [1:0][1:0]                 tiles_two_left;    // [port][box]
+  logic [1:0][1:0]                 tiles_three_left;  // [port][box], from the count and the pending tile
   logic [1:0][INFLIGHT_WIDTH-1:0]  inflight;
 
   logic [1:0]            opening;
   logic [1:0]            finishing;
-  logic [1:0]            box_idle_next;
+  logic [1:0]            sampling;
+  logic [1:0][1:0]       tile_ending;          // [port][box], the head's tile end would count
   logic [1:0][1:0]       tile_done;            // [port][box]
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       opening[b] = !box_open[b] && ((admit[0] && admit_refs[0][b]) || (admit[1] && admit_refs[1][b]));
       finishing[b] = flush_done && box_flushing[b] && (flush_box == 1'(b));
-      box_idle_next[b] = finishing[b] || !(box_open[b] || opening[b]);
+      sampling[b] = !box_open[b] || finishing[b];
+      box_size_next[b] = sampling[b] ? config_box_size[b] : box_size[b];
       for (int p = 0; p < 2; p++) begin
-        tile_done[p][b] = admit[p] && admit_tile_end[p] && (tile_refs[p][b] || admit_refs[p][b]) && !port_closed[p][b];
+        tile_ending[p][b] = admit_tile_end[p] && (tile_refs[p][b] || admit_refs[p][b]) && !port_closed[p][b];
+        tile_done[p][b] = admit[p] && tile_ending[p][b];
       end
     end
   end
+
+  assign box_sampling = sampling;
+
+  // OPENING WAIT
+  // An opening pair was range checked a cycle ahead and its tile rules read
+  // the tile registers, both from the configuration copy of the cycle before.
+  // So no box opens in the cycle after the copy loads a bundle. The core side
+  // of the bundle handshake raises its acknowledge at the edge that loads the
+  // copy, so that cycle is the one in which the acknowledge has just risen.
+  logic bundle_ack_seen;
+  logic config_fresh;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bundle_ack_seen <= 1'b0;
+    end else begin
+      bundle_ack_seen <= bundle_ack;
+    end
+  end
+
+  assign config_fresh = bundle_ack && !bundle_ack_seen;
+  assign open_wait = {2{config_fresh}} & ~box_open;
 
   // TILE COUNTING AND BOX LIFE
   always_ff @(posedge clk) begin
@@ -74,11 +106,11 @@ module fre_tile_tracker #(
       tile_refs <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        box_open[b] <= !box_idle_next[b];
+        box_open[b] <= !finishing[b] && (box_open[b] || opening[b]);
         for (int p = 0; p < 2; p++) begin
           if (finishing[b]) begin
             port_closed[p][b] <= 1'b0;
-          end else if (opening[b] && (tiles_left[p][b] == 16'd0)) begin
+          end else if (opening[b] && tiles_none_left[p][b]) begin
             port_closed[p][b] <= 1'b1;
           end else if (tile_done[p][b] && one_left[p][b]) begin
             port_closed[p][b] <= 1'b1;
@@ -98,24 +130,52 @@ module fre_tile_tracker #(
     if (reset) begin
       box_size <= '0;
       dest_id <= '0;
+    end else begin
+      box_size <= box_size_next;
+      for (int b = 0; b < 2; b++) begin
+        if (sampling[b]) begin
+          dest_id[b] <= config_dest_id[b];
+        end
+      end
+    end
+  end
+
+  // TILES LEFT
+  // The count takes an admitted tile end one cycle late (tile_pending), so
+  // the admission result reaches only the few flags that admission reads.
+  // The flags always describe the count less the pending tile.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        tiles_three_left[p][b] = tile_pending[p][b] ? (tiles_left[p][b] == 16'd4) : (tiles_left[p][b] == 16'd3);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       tiles_left <= '0;
+      tile_pending <= '0;
+      tiles_none_left <= '0;
       one_left <= '0;
       tiles_two_left <= '0;
     end else begin
+      tile_pending <= tile_done;
       for (int b = 0; b < 2; b++) begin
-        if (box_idle_next[b]) begin
-          box_size[b] <= config_box_size[b];
-          dest_id[b] <= config_dest_id[b];
-        end
         for (int p = 0; p < 2; p++) begin
-          if (box_idle_next[b]) begin
+          if (sampling[b]) begin
             tiles_left[p][b] <= config_tile_count[p][b];
+          end else begin
+            tiles_left[p][b] <= tiles_left[p][b] - 16'(tile_pending[p][b]);
+          end
+          if (tile_done[p][b]) begin
+            tiles_none_left[p][b] <= one_left[p][b];
+            one_left[p][b] <= tiles_two_left[p][b];
+            tiles_two_left[p][b] <= tiles_three_left[p][b];
+          end else if (sampling[b]) begin
+            tiles_none_left[p][b] <= config_tile_count[p][b] == 16'd0;
             one_left[p][b] <= config_tile_count[p][b] == 16'd1;
             tiles_two_left[p][b] <= config_tile_count[p][b] == 16'd2;
-          end else if (tile_done[p][b]) begin
-            tiles_left[p][b] <= tiles_left[p][b] - 16'd1;
-            one_left[p][b] <= tiles_two_left[p][b];
-            tiles_two_left[p][b] <= tiles_left[p][b] == 16'd3;
           end
         end
       end
