@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+
+import argparse
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+# Where the RTL itself leaves a value open (a read past the end of an array, say), the reference holds an x.
+# Under free the netlist would have to match every value of it, so such a reference takes dont_care.
+def golden_x(findings):
+    if findings:
+        with open(findings) as lines:
+            if any(line.split()[:1] == ["x"] for line in lines):
+                return "dont_care"
+    return "free"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--reference", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--boxes", required=True)
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--clock", action="append", required=True)
+    parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE, held in both designs")
+    parser.add_argument("--hints", action="append", default=[])
+    parser.add_argument("--findings", help="findings of the reference; an x there relaxes golden_x")
+    parser.add_argument("--budget-s", type=int, default=1800)
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    lines = [
+        "input_paths:",
+        f"  - {quoted([args.reference, args.boxes])}",
+        f"  - {quoted([args.netlist, args.boxes])}",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(args.lib)}",
+        "mode: replace",
+        f"golden_x: {golden_x(args.findings)}",
+        "coarse_cells: true",
+        f"clock: {quoted(args.clock)}",
+    ]
+    # Two asynchronous clocks: the pulse guard can't judge crossings, which the crossing check covers instead.
+    if len(args.clock) > 1:
+        lines.append("control_rule: off")
+    if args.constant:
+        pairs = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constant))
+        lines.append(f"constants: {{{pairs}}}")
+    if args.hints:
+        lines.append(f"hints: {quoted(args.hints)}")
+    lines += [
+        f"budget_wall_s: {args.budget_s}",
+        f"threads: {args.threads}",
+        "report_json: 'report.json'",
+        "log_file: 'equiv.log'",
+    ]
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
