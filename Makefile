@@ -1,0 +1,187 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+TOP := fre
+THREADS := 4
+BUILD := build/$(TOP)
+PARAMETERS :=
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/fre_func.sdc
+SDC_SHIFT := constraints/fre_shift.sdc
+SIGNOFF_CONFIG := signoff/fre.toml
+SIGNOFF_SDC_DIR := /opt/signoff
+
+CLOCK_PORTS := clk cfg_clk
+SCAN_ENABLE_PORT := scan_en
+SCAN_OUT_PORT := scan_out
+
+# KIT
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT := RVT LVT SLVT
+LIB_FILES := $(foreach vt,$(VT),$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(LIB_DIR)/fakeregfile_128x64.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Weak cells that the platform bars, and every flop without a scan twin: the layout swaps DFFHQN for SDFH after
+# the floorplan, so DFFHQx4, negative-edge and reset flops, latches and the scan flops themselves stay out.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+SLVT_MAX_PCT := 32
+
+# Synthesis aims at 90% of each period, which keeps room for the clock tree and the scan multiplexers. On the
+# first full netlist this cost no area and moved the worst slack after placement from -15 to +26 ps.
+SYNTH_FIGURES := aim 0.9
+
+include tools/tools.mk
+
+STAMP := python3 scripts/stamp.py
+CELL_REPORT := python3 scripts/cell_report.py $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+
+# $(call logged,LOG,COMMAND): runs a tool with its output in LOG, prints the time, and the log's end on failure.
+logged = start=$$(date +%s); \
+    if ! $(2) > $(1) 2>&1; then tail -n 40 $(1); echo "failed after $$(( $$(date +%s) - start )) s, see $(1)"; exit 1; fi; \
+    echo "$(notdir $(1)): $$(( $$(date +%s) - start )) s"
+
+# $(call flow_sources,SCRIPT): the stage script and the flow files that it sources.
+flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1)))
+
+.PHONY: synth floorplan slices place equiv early check bench ci signoff picture clean FORCE
+
+# SYNTHESIS
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP)_synth.v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) \
+	    --text '$(SYNTH_VERSION) | $(PARAMETERS) | $(LIB_FILES) | $(SYNTH_DONT_USE) | $(SYNTH_FIGURES)'
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(TOP)"
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(call logged,$(SYNTH_DIR)/synth.log,$(SYNTH))
+	@$(CELL_REPORT) --max-slvt-pct $(SLVT_MAX_PCT) $@ | tee $(SYNTH_DIR)/$(TOP)_cells.txt
+
+# LAYOUT
+
+LAYOUT_ENV = FRE_SDC=$(SDC_FUNC) FRE_THREADS=$(THREADS)
+
+FLOORPLAN_DIR := $(BUILD)/floorplan
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP)_floorplan.odb
+FLOORPLAN_INPUTS := $(call flow_sources,flow/floorplan.tcl)
+
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOORPLAN_INPUTS) --text '$(LAYOUT_VERSION)'
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
+	@echo "floorplan"
+	@$(call logged,$(FLOORPLAN_DIR)/floorplan.log, \
+	    $(LAYOUT_ENV) FRE_NETLIST=$(SYNTH_NETLIST) FRE_OUTPUT=$(FLOORPLAN_DIR) $(LAYOUT) flow/floorplan.tcl)
+
+SLICES_DIR := $(BUILD)/slices
+SLICES_DB := $(SLICES_DIR)/$(TOP)_slices.odb
+SLICES_INPUTS := $(call flow_sources,flow/slices.tcl)
+
+slices: $(SLICES_DB)
+
+$(SLICES_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	@$(STAMP) $@ $(FLOORPLAN_DB) $(SLICES_INPUTS) --text '$(LAYOUT_VERSION)'
+
+$(SLICES_DB): $(SLICES_DIR)/inputs.sha256
+	@echo "slices"
+	@$(call logged,$(SLICES_DIR)/slices.log, \
+	    $(LAYOUT_ENV) FRE_INPUT=$(FLOORPLAN_DB) FRE_OUTPUT=$(SLICES_DIR) $(LAYOUT) flow/slices.tcl)
+
+PLACE_DIR := $(BUILD)/place
+PLACE_DB := $(PLACE_DIR)/$(TOP)_place.odb
+PLACE_DEF := $(PLACE_DIR)/$(TOP)_place.def
+PLACE_NETLIST := $(PLACE_DIR)/$(TOP)_place.v
+PLACE_INPUTS := $(call flow_sources,flow/place.tcl)
+
+place: $(PLACE_NETLIST)
+
+$(PLACE_DIR)/inputs.sha256: $(SLICES_DB) FORCE
+	@$(STAMP) $@ $(SLICES_DB) $(SDC_FUNC) $(PLACE_INPUTS) --text '$(LAYOUT_VERSION)'
+
+$(PLACE_DB) $(PLACE_DEF) &: $(PLACE_DIR)/inputs.sha256
+	@echo "global placement"
+	@$(call logged,$(PLACE_DIR)/place.log, \
+	    $(LAYOUT_ENV) FRE_INPUT=$(SLICES_DB) FRE_OUTPUT=$(PLACE_DIR) $(LAYOUT) flow/place.tcl)
+
+$(PLACE_NETLIST): $(PLACE_DB) scripts/write_netlist.tcl
+	@$(call logged,$(PLACE_DIR)/netlist.log, \
+	    FRE_INPUT=$(PLACE_DB) FRE_NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl)
+	@$(CELL_REPORT) $@ | tee $(PLACE_DIR)/$(TOP)_cells.txt
+
+# EQUIVALENCE
+
+# The last netlist of the flow, placed with its scan chains, against the RTL.
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_NETLIST := $(PLACE_NETLIST)
+
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIV_SCRIPTS) \
+	    --text '$(EQUIV_VERSION) | $(PARAMETERS) | $(LIB_FILES) | $(EQUIV_BUDGET_S)'
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(EQUIV_RUN) || exit 1; \
+	echo "equivalence: $$(( $$(date +%s) - start )) s"
+	@touch $@
+
+# CHECKS
+
+# Constraints and taps of the placed design, in every mode and corner.
+early: $(PLACE_DEF)
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+# Utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design.
+check: $(PLACE_DEF) $(SLICES_DB)
+	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(PLACE_DEF) $(SLICES_DIR)/slices.txt
+
+BENCH_CHECKS := lock,design,bench
+
+bench:
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+ci: bench place equiv early check
+	@echo "ci: bench, synthesis, placement, equivalence, early constraints and floorplan check passed"
+
+# The routed stages are not in the flow yet, so this stops at the first missing database.
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+
+# PICTURES
+
+picture: $(PLACE_DEF)
+	QT_QPA_PLATFORM=offscreen FRE_INPUT=$(PLACE_DEF) FRE_IMAGE=$(PLACE_DIR)/$(TOP)_place.png \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD) build/signoff
+
+FORCE:

@@ -1,0 +1,57 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set sdc_file $::env(FRE_SDC)
+set output_dir $::env(FRE_OUTPUT)
+set threads [expr {[info exists ::env(FRE_THREADS)] ? $::env(FRE_THREADS) : 4}]
+set_thread_count $threads
+file mkdir $output_dir/reports
+
+# DESIGN
+foreach liberty $liberty_files {
+    read_liberty $liberty
+}
+read_db $::env(FRE_INPUT)
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_min-$signal_layer_max \
+    -clock $clock_layer_min-$clock_layer_max
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+source $flow_dir/scan_stitch.tcl
+
+# REPAIR
+# The functional constraints hold scan_en at 0, which would keep its net
+# from being buffered. The case is lifted for the repair only.
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max > $output_dir/reports/place_timing.rpt
+report_tns >> $output_dir/reports/place_timing.rpt
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $output_dir/reports/place_worst_path.rpt
+set admission [get_cells -quiet $admission_registers]
+if {[llength $admission] == 0} {
+    puts "WARNING: no admission registers match $admission_registers"
+} else {
+    report_checks -path_delay max -from [all_registers] -to $admission -group_path_count 5 -digits 1 \
+        > $output_dir/reports/place_admission.rpt
+}
+report_design_area
+report_design_area > $output_dir/reports/place_area.rpt
+
+write_db $output_dir/fre_place.odb
+write_def $output_dir/fre_place.def
