@@ -1,6 +1,6 @@
 // Force reduction engine top level.
 module fre #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -183,6 +183,7 @@ module fre #(
   logic [3:0][5:0]            steer_word;
   logic [3:0][71:0]           steer_force;
   logic [3:0]                 steer_neg;
+  logic [3:0][2:0]            steer_bank_count;
   logic [2:0]                 range_error_count;
 
   fre_admission #(
@@ -229,6 +230,7 @@ module fre #(
     .steer_word        (steer_word),
     .steer_force       (steer_force),
     .steer_neg         (steer_neg),
+    .steer_bank_count  (steer_bank_count),
     .range_error_count (range_error_count)
   );
 
@@ -302,6 +304,7 @@ module fre #(
     .steer_word       (steer_word),
     .steer_force      (steer_force),
     .steer_neg        (steer_neg),
+    .steer_bank_count (steer_bank_count[0]),
     .queue_free_count (queue_free_count[0]),
     .flush_request    (bank_flush_request[0]),
     .flush_word       (bank_flush_word[0]),
@@ -328,6 +331,7 @@ module fre #(
     .steer_word       (steer_word),
     .steer_force      (steer_force),
     .steer_neg        (steer_neg),
+    .steer_bank_count (steer_bank_count[1]),
     .queue_free_count (queue_free_count[1]),
     .flush_request    (bank_flush_request[1]),
     .flush_word       (bank_flush_word[1]),
@@ -354,6 +358,7 @@ module fre #(
     .steer_word       (steer_word),
     .steer_force      (steer_force),
     .steer_neg        (steer_neg),
+    .steer_bank_count (steer_bank_count[2]),
     .queue_free_count (queue_free_count[2]),
     .flush_request    (bank_flush_request[2]),
     .flush_word       (bank_flush_word[2]),
@@ -380,6 +385,7 @@ module fre #(
     .steer_word       (steer_word),
     .steer_force      (steer_force),
     .steer_neg        (steer_neg),
+    .steer_bank_count (steer_bank_count[3]),
     .queue_free_count (queue_free_count[3]),
     .flush_request    (bank_flush_request[3]),
     .flush_word       (bank_flush_word[3]),

@@ -47,6 +47,7 @@ module fre_admission #(
   output logic [3:0][5:0]                             steer_word,
   output logic [3:0][71:0]                            steer_force,
   output logic [3:0]                                  steer_neg,
+  output logic [3:0][2:0]                             steer_bank_count, // [bank], valid updates on the buses
   output logic [2:0]                                  range_error_count
 );
 
@@ -241,10 +242,13 @@ module fre_admission #(
       priority_port <= 1'b0;
       steer_valid <= '0;
       steer_at_least <= '0;
+      steer_bank_count <= '0;
       range_drop <= '0;
     end else begin
       priority_port <= priority_next;
       steer_at_least <= steer_at_least_next;
+      for (int k = 0; k < 4; k++)
+        steer_bank_count[k] <= 3'(steer_at_least_next[k][1]) + 3'(steer_at_least_next[k][2]) + 3'(steer_at_least_next[k][3]) + 3'(steer_at_least_next[k][4]);
       for (int p = 0; p < 2; p++) begin
         steer_valid[2 * p] <= go[p] && in_range_i[p];
         steer_valid[2 * p + 1] <= go[p] && in_range_j[p];

@@ -13,6 +13,7 @@ module fre_bank #(
   input  logic [3:0][5:0]            steer_word,
   input  logic [3:0][71:0]           steer_force,
   input  logic [3:0]                 steer_neg,
+  input  logic [2:0]                 steer_bank_count,
   output logic [$clog2(DEPTH+1)-1:0] queue_free_count,
 
   input  logic                       flush_request,
@@ -59,6 +60,7 @@ module fre_bank #(
     .steer_word  (steer_word),
     .steer_force (steer_force),
     .steer_neg   (steer_neg),
+    .write_count (steer_bank_count),
     .pop         (issue_accumulate),
     .free_count  (queue_free_count),
     .head_valid  (head_valid),

@@ -14,6 +14,7 @@ module fre_bank_queue #(
   input  logic [3:0][71:0]               steer_force,
   input  logic [3:0]                     steer_neg,
 
+  input  logic [2:0]                     write_count,
   input  logic                           pop,
   output logic [$clog2(DEPTH+1)-1:0]     free_count,
   output logic                           head_valid,
@@ -33,7 +34,7 @@ module fre_bank_queue #(
   logic [3:0]               hit;
   logic [3:0][2:0]          offset;
   logic [3:0][ENTRY_WIDTH-1:0] bus_entry;
-  logic [2:0]               write_count;
+  logic [2:0]               hit_count;
 
   logic [DEPTH-1:0][3:0]    write_select;
   logic [DEPTH-1:0]         entry_write;
@@ -68,7 +69,11 @@ module fre_bank_queue #(
   assign offset[1] = {2'b00, hit[0]};
   assign offset[2] = offset[1] + {2'b00, hit[1]};
   assign offset[3] = offset[2] + {2'b00, hit[2]};
-  assign write_count = offset[3] + {2'b00, hit[3]};
+  assign hit_count = offset[3] + {2'b00, hit[3]};
+
+  // The admission's registered count of this bank's updates stands in for
+  // hit_count on the pointer and free-count paths, which it shortens.
+  write_count_matches_buses: assert property (@(posedge clk) disable iff (reset) write_count == hit_count);
 
   // ENTRY WRITE SELECT
   always_comb begin
