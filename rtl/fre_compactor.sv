@@ -430,11 +430,21 @@ module fre_compactor #(
     .gated_clock (out_clock)
   );
 
+  // Pointer values past the last entry never occur; the loop gives them zero, not an unknown.
+  logic [FLIT_WIDTH-1:0] store_head;
+
+  always_comb begin
+    store_head = '0;
+    for (int e = 0; e < STORE_DEPTH; e++)
+      if (read_pointer_reg == POINTER_WIDTH'(e))
+        store_head = store_reg[e];
+  end
+
   always_ff @(posedge out_clock) begin
     if (reset)
       pkt_flit_reg <= '0;
     else if (!store_empty)
-      pkt_flit_reg <= store_reg[read_pointer_reg];
+      pkt_flit_reg <= store_head;
     else
       pkt_flit_reg <= flit;
   end
