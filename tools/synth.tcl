@@ -30,7 +30,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
+foreach sdc $env(SYNTH_SDC) {
+    read_sdc -read_dir $env(SYNTH_SDC_DIR) $sdc
+}
 
 # SYNTHESIS
 

@@ -15,7 +15,7 @@ SYNTH = SYNTH_TOP='$(TOP)' \
         SYNTH_FIGURES='$(SYNTH_FIGURES)' \
         SYNTH_SOURCES='$(RTL_FILES)' \
         SYNTH_PARAMETERS='$(PARAMETERS)' \
-        SYNTH_SDC='$(SDC_FUNC)' \
+        SYNTH_SDC='$(SDC_IMPLEMENT)' \
         SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
         SYNTH_THREADS='$(THREADS)' \
         gatesyn $(SYNTH_SCRIPT)
