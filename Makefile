@@ -11,6 +11,9 @@ PARAMETERS :=
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/fre_func.sdc
 SDC_SHIFT := constraints/fre_shift.sdc
+SDC_BUDGET := constraints/fre_func_budget.sdc
+# Synthesis and placement add the admission budget to the functional constraints.
+SDC_IMPLEMENT := $(SDC_FUNC) $(SDC_BUDGET)
 SIGNOFF_CONFIG := signoff/fre.toml
 SIGNOFF_SDC_DIR := /opt/signoff
 
@@ -55,6 +58,9 @@ logged = start=$$(date +%s); \
     if ! $(2) > $(1) 2>&1; then tail -n 40 $(1); echo "failed after $$(( $$(date +%s) - start )) s, see $(1)"; exit 1; fi; \
     echo "$(notdir $(1)): $$(( $$(date +%s) - start )) s"
 
+# $(call sdc_matched,LOG): fails when a constraint in a stage's log matched nothing.
+sdc_matched = if grep -E "not found\.|does nothing" $(1); then echo "a constraint matches nothing, see $(1)"; exit 1; fi
+
 # $(call flow_sources,SCRIPT): the stage script and the flow files that it sources.
 flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1)))
 
@@ -68,7 +74,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP)_synth.v
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) \
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_IMPLEMENT) $(SYNTH_SCRIPT) \
 	    --text '$(SYNTH_VERSION) | $(PARAMETERS) | $(LIB_FILES) | $(SYNTH_DONT_USE) | $(SYNTH_FIGURES)'
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -79,7 +85,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # LAYOUT
 
-LAYOUT_ENV = FRE_SDC=$(SDC_FUNC) FRE_THREADS=$(THREADS)
+LAYOUT_ENV = FRE_SDC='$(SDC_IMPLEMENT)' FRE_THREADS=$(THREADS)
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP)_floorplan.odb
@@ -88,12 +94,13 @@ FLOORPLAN_INPUTS := $(call flow_sources,flow/floorplan.tcl)
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOORPLAN_INPUTS) --text '$(LAYOUT_VERSION)'
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_IMPLEMENT) $(FLOORPLAN_INPUTS) --text '$(LAYOUT_VERSION)'
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	@echo "floorplan"
 	@$(call logged,$(FLOORPLAN_DIR)/floorplan.log, \
 	    $(LAYOUT_ENV) FRE_NETLIST=$(SYNTH_NETLIST) FRE_OUTPUT=$(FLOORPLAN_DIR) $(LAYOUT) flow/floorplan.tcl)
+	@$(call sdc_matched,$(FLOORPLAN_DIR)/floorplan.log)
 
 SLICES_DIR := $(BUILD)/slices
 SLICES_DB := $(SLICES_DIR)/$(TOP)_slices.odb
@@ -118,12 +125,13 @@ PLACE_INPUTS := $(call flow_sources,flow/place.tcl)
 place: $(PLACE_NETLIST)
 
 $(PLACE_DIR)/inputs.sha256: $(SLICES_DB) FORCE
-	@$(STAMP) $@ $(SLICES_DB) $(SDC_FUNC) $(PLACE_INPUTS) --text '$(LAYOUT_VERSION)'
+	@$(STAMP) $@ $(SLICES_DB) $(SDC_IMPLEMENT) $(PLACE_INPUTS) --text '$(LAYOUT_VERSION)'
 
 $(PLACE_DB) $(PLACE_DEF) &: $(PLACE_DIR)/inputs.sha256
 	@echo "global placement"
 	@$(call logged,$(PLACE_DIR)/place.log, \
 	    $(LAYOUT_ENV) FRE_INPUT=$(SLICES_DB) FRE_OUTPUT=$(PLACE_DIR) $(LAYOUT) flow/place.tcl)
+	@$(call sdc_matched,$(PLACE_DIR)/place.log)
 
 $(PLACE_NETLIST): $(PLACE_DB) scripts/write_netlist.tcl
 	@$(call logged,$(PLACE_DIR)/netlist.log, \
@@ -159,8 +167,13 @@ early: $(PLACE_DEF)
 # Utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design.
 check: $(PLACE_DEF) $(SLICES_DB)
 	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(PLACE_DEF) $(SLICES_DIR)/slices.txt
+	@echo "floorplan check on a bad case (a pin on the wrong edge), which must fail:"
+	@if tclsh scripts/check_floorplan.tcl tests/cases/check_floorplan_wrong_edge.tcl $(PLACE_DEF) \
+	    $(SLICES_DIR)/slices.txt > $(PLACE_DIR)/check_bad_case.log 2>&1; then \
+	    echo "the floorplan check passed a bad case"; exit 1; fi; \
+	    grep -E "FAIL" $(PLACE_DIR)/check_bad_case.log | head -n 3
 
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench

@@ -2,7 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
 set netlist $::env(FRE_NETLIST)
-set sdc_file $::env(FRE_SDC)
+set sdc_files $::env(FRE_SDC)
 set output_dir $::env(FRE_OUTPUT)
 set threads [expr {[info exists ::env(FRE_THREADS)] ? $::env(FRE_THREADS) : 4}]
 set_thread_count $threads
@@ -20,7 +20,9 @@ foreach liberty $liberty_files {
 # NETLIST AND CONSTRAINTS
 read_verilog $netlist
 link_design $top_module
-read_sdc $sdc_file
+foreach sdc_file $sdc_files {
+    read_sdc $sdc_file
+}
 set_dont_use $dont_use_cells
 
 # OUTLINE

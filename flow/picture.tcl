@@ -8,4 +8,5 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(FRE_INPUT)
 
 # Supply rails and straps would hide the cells, so they are left out.
-save_image -resolution 0.1 -display_option {Nets/* false} $::env(FRE_IMAGE)
+set resolution [expr {[info exists ::env(FRE_IMAGE_RESOLUTION)] ? $::env(FRE_IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution -display_option {Nets/* false} $::env(FRE_IMAGE)

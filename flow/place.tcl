@@ -1,7 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
-set sdc_file $::env(FRE_SDC)
+set sdc_files $::env(FRE_SDC)
 set output_dir $::env(FRE_OUTPUT)
 set threads [expr {[info exists ::env(FRE_THREADS)] ? $::env(FRE_THREADS) : 4}]
 set_thread_count $threads
@@ -12,7 +12,9 @@ foreach liberty $liberty_files {
     read_liberty $liberty
 }
 read_db $::env(FRE_INPUT)
-read_sdc $sdc_file
+foreach sdc_file $sdc_files {
+    read_sdc $sdc_file
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \
@@ -34,6 +36,31 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
+
+# FLOW CHECKS
+# Stop on an unconstrained port or endpoint. The raw resets are the only
+# exception: they are asynchronous, carry no input delay, and the SDC bounds
+# them and the first stages of their synchronizers with set_max_delay alone.
+sta::with_output_to_variable setup_report { check_setup -verbose }
+set unconstrained {}
+foreach line [split $setup_report "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    if {![regexp {^(rst_n|cfg_rst_n|u_(core|cfg)_reset_sync\.stage1_reg\S*/D)$} $name]} {
+        lappend unconstrained $name
+    }
+}
+if {[llength $unconstrained] > 0} {
+    error "unconstrained: [lrange $unconstrained 0 19]"
+}
+
+# Stop on a supply net in pieces.
+foreach net [list $power_net $ground_net] {
+    if {![check_power_grid -net $net]} {
+        error "supply net $net is not connected throughout"
+    }
+}
 
 # REPORTS
 estimate_parasitics -placement

@@ -25,13 +25,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set tap_cell TAPCELL_ASAP7_75t_R
 
 # FLOORPLAN
-# The outline is fixed from the first synthesis: 5,118 um2 of cells and
-# 9,189 flops. The scan swap adds 670 um2 and the taps 60 um2, and about 8%
-# is kept for placement repair, the clock tree and hold buffers. With the
-# eight SRAMs that is 56% of a core 1.5 times as high as it is wide.
+# The outline follows the synthesis at QUEUE_DEPTH 16: 6,791 um2 of cells
+# and 11,826 flops. The scan swap adds 862 um2 and the taps about 65 um2,
+# and 8% is kept for placement repair, the clock tree and hold buffers.
+# With the eight SRAMs that is 56% of a core 1.5 times as high as it is wide.
 set target_utilization 0.56
 set core_aspect 1.5
-set placed_cell_area 6300.0                 ;# um2
+set placed_cell_area 8340.0                 ;# um2
 set sram_area [expr {8 * 8.36 * 33.6}]
 set core_margin 2.16                        ;# 8 rows, 40 sites
 

@@ -1,0 +1,74 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is in ps at the SS corner in mode
+``func``; placement runs use placement parasitics and ideal clocks, and the
+admission budget of 600 ps (``constraints/fre_func_budget.sdc``) is part of
+their worst path group. Hold is not judged before the clock tree. Overflow is
+the global placer's final density overflow at placement, and the global
+router's at routing. Area is the standard cells and macros of the placed
+design, from the LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - QUEUE_DEPTH
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - p1
+     - detailed placement
+     - 8
+     - +53.0
+     - 0
+     - not judged
+     - no routing overflow (trial global route)
+     - not run
+     - 8,276 cells (55.0%)
+     - ``p1_admission.rst``
+   * - p2
+     - detailed placement
+     - 8
+     - -5.7
+     - -7.8
+     - not judged
+     - not recorded
+     - not run
+     - not recorded
+     - ``p1_admission.rst``
+   * - s3
+     - synthesis and workload, depths 4 to 16
+     - 4 to 16
+     - see record
+     - see record
+     - not judged
+     - not run
+     - not run
+     - see record
+     - ``s3_queue_depth.rst``
+   * - p4
+     - detailed placement
+     - 16
+     - -19.4
+     - -19.4
+     - not judged
+     - 0.0998 (placer)
+     - not run
+     - 10,351 (55%)
+     - ``p4_free_count.rst``
+   * - p5
+     - detailed placement
+     - 16
+     - -17.5
+     - -17.5
+     - not judged
+     - 0.0998 (placer)
+     - not run
+     - 10,351 (55%)
+     - ``p4_free_count.rst``
