@@ -64,7 +64,7 @@ sdc_matched = if grep -E "not found\.|does nothing" $(1); then echo "a constrain
 # $(call flow_sources,SCRIPT): the stage script and the flow files that it sources.
 flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1)))
 
-.PHONY: synth floorplan slices place equiv early check bench ci signoff picture clean FORCE
+.PHONY: synth floorplan slices place equiv early check bench ci signoff picture figures clean FORCE
 
 # SYNTHESIS
 
@@ -193,6 +193,11 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 picture: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen FRE_INPUT=$(PLACE_DEF) FRE_IMAGE=$(PLACE_DIR)/$(TOP)_place.png \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+# The picture in doc/figures is generated here from the placed design, at 0.25 um a pixel.
+figures: $(PLACE_DEF)
+	QT_QPA_PLATFORM=offscreen FRE_INPUT=$(PLACE_DEF) FRE_IMAGE=doc/figures/$(TOP)_place.png FRE_IMAGE_RESOLUTION=0.25 \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/figures.log 2>&1
 
 clean:
 	rm -rf $(BUILD) build/signoff

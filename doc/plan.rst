@@ -218,8 +218,16 @@ FIFO depth. The depth follows from the issue-to-accept loop. A credit taken at
 issue returns only when a flit leaves the FIFO, so the FIFO must cover every
 flit that can be past the issue point, from the issue register through the
 SRAM read, RD, packing and the FIFO write, plus the ``pkt_ready`` path back to
-the credit count. We will take the stage count from the RTL and enter the
-depth here. Depth: *to be filled from the RTL*.
+the credit count. A flush read decided in cycle c holds a FIFO entry until
+the credit check of cycle c+6 sees it free again: the issue register loads at
+the end of c, the SRAM samples the address at the end of c+1, RD loads at the
+end of c+2, the arrival register at the east edge at the end of c+3, the packed
+flit enters the output register or the store at the end of c+4, it is
+accepted at the end of c+5, and the freed entry is counted in c+6. At one
+flit a cycle that is six entries, counting the output register as one, so the
+FIFO holds six flits. The credit rule is: flits in the FIFO plus
+ceil((atoms in flight + 2) / 2) at most 6. A trial of the compactor alone gave
+the full-box flush on consecutive cycles at depth 6 and not at 4 or 5.
 
 
 Configuration and crossings
@@ -256,7 +264,15 @@ The outline follows 56% utilization, counting standard cells, taps and macros
 over the core at the routed database. The first estimate is 50,000 placed
 cells at about 0.13 um2 each (6,500 um2) plus eight SRAMs of 8.36 x 33.6 um
 (280.9 um2 each, 2,247 um2). The 8,747 um2 at 56% give about 15,600 um2, or
-102 x 153 um at 3:2, taller than wide. The outline is fixed at RTL freeze.
+102 x 153 um at 3:2, taller than wide.
+
+The synthesis at ``QUEUE_DEPTH`` 16 gives 6,791 um2 of cells and 11,826 flops.
+The scan swap adds 862 um2 and the taps about 65 um2, and 8% is kept for
+repair, the clock tree and hold buffers, which gives 8,340 um2 of placed
+cells. With the SRAMs that is a core of 18,924 um2 at 56%: 112.32 x 168.48 um
+(1.50 to 1), on a die of 116.64 x 172.80 um with a 2.16 um margin. The width
+is a multiple of 0.432 um and the height of 2.16 um, so the SRAM grid lines up
+with the core edge. The outline is fixed at RTL freeze.
 
 The four banks stand in one column between the west inputs and the east
 output, so every bank is equally far from both, and the two long edges take
@@ -347,8 +363,9 @@ flops are swapped to SDFH after the floorplan and stitched by location after
 the first global placement into sixteen chains, 15 in the core domain
 (chains 0 to 14) and one in the configuration domain (chain 15), so no chain
 crosses domains. ``scan_en`` gets a buffer tree. In the RTL it drives only the
-clock gates' test enable, and ``scan_out`` is tied to 0. Chain lengths:
-*pending*.
+clock gates' test enable, and ``scan_out`` is tied to 0. At ``QUEUE_DEPTH`` 16
+the 11,836 scanned flops give 15 core chains of about 770 flops and a
+configuration chain of about 300, so a shift at 100 MHz takes under 8 us.
 
 Clock gates are ``ICGx1`` cells behind ``fre_clock_gate``, with the test enable
 on ``scan_en``. There is one per queue entry, one per bank data register group
@@ -361,8 +378,8 @@ tags, counters and state machines are never behind a gate.
 Sizes and margins
 -----------------
 
-We count the flops from the widths in this plan, and fill the last column
-from the first synthesis.
+We count the flops from the widths in this plan. The last column is the
+synthesis at ``QUEUE_DEPTH`` 16 (run p5), counted by instance name.
 
 .. list-table::
    :header-rows: 1
@@ -373,42 +390,44 @@ from the first synthesis.
      - Synthesis
    * - skid buffers, 2 ports x 2 entries x 92
      - 368
-     - *pending*
+     - 428
    * - steering register, 4 buses x 83
      - 332
-     - *pending*
-   * - bank queues, 4 x 8 entries x 80 (depth 8)
+     - 361
+   * - bank queues, 4 x 8 entries x 80 (planned at depth 8)
      - 2,560
-     - *pending*
+     - 5,172 (depth 16)
    * - bank pipelines, 4 x about 680 (I, R, D, RD, SUM, FWD1, FWD2, tags)
      - 2,720
-     - *pending*
+     - 2,792
    * - touch bits
      - 512
-     - *pending*
+     - 520
    * - admission and tile tracker state
      - about 250
-     - *pending*
+     - 177
    * - compactor, flit register and output FIFO (six entries of 228 assumed)
      - about 1,900
-     - *pending*
+     - 1,761
    * - counters and snapshot
      - 192
-     - *pending*
+     - 160 (counters)
    * - configuration registers, bundle register, core copy
      - 345
-     - *pending*
+     - 298 (register port) and 165 (core side)
    * - register port, handshakes, synchronizers
      - about 100
-     - *pending*
+     - included above
    * - total
      - about 9,300
-     - *pending*
+     - 11,838
 
 As SDFH cells (0.3645 um2) the flops take about 3,400 um2, about half of the
 6,500 um2 of standard cells in the estimate. That leaves about 3,100 um2 for
-the other 40,700 cells, 0.076 um2 each on average. The first synthesis will
-show whether the 0.13 um2 average holds. Cell count: *pending*.
+the other 40,700 cells, 0.076 um2 each on average. The synthesis at depth 16
+gives 41,129 cells and 11,838 flops in 6,778 um2, 0.165 um2 a cell on
+average, and 45,905 cells after the scan swap, placement repair and tie
+cells (run p5).
 
 We give the accumulate loop the allocation below at SS with 5% OCV, and keep
 the other half of the period for wire in the channel.
@@ -448,8 +467,12 @@ Admission is the longest control path, from the skid heads through the range
 check, the per-bank counts and the priority decision to the skid pops, the
 steering register and the tracker. It must meet 600 ps at placement, because
 the clock tree takes margin away later (the clock gates' clock pins arrive 70
-to 120 ps early and their enable setup is 40 to 65 ps at SS). Placed slack:
-*pending*.
+to 120 ps early and their enable setup is 40 to 65 ps at SS). Synthesis does
+not keep such a path short by itself, since it trades every path that is not
+critical for area, so synthesis and placement read a 600 ps budget on the
+paths into the front end's flops (``constraints/fre_func_budget.sdc``), which
+sign-off does not read. In run p5 the loop arrives at 540 ps and ends at
+590 ps with setup.
 
 Static IR drop stays within 3% of each rail at the signed-off workload, with
 1.5 mW for each SRAM (estimate, typical view). SLVT cells are at most 32% of
@@ -482,7 +505,42 @@ rounds of a few thousand pairs, depth 5 falls below 1.6 and depth 6 stays above
 it (1.63 at 4,000 pairs). ``QUEUE_DEPTH`` is set after the first synthesis to
 the depth whose size comes nearest the estimate among the depths whose
 sustained figure with flushes, measured by the testbench, is at least 1.6.
-Chosen depth: *pending*.
+The trial synthesis and the workload run at each depth (run s3) gave these
+figures with flushes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``QUEUE_DEPTH``
+     - Synthesized cells
+     - Sustained pairs per cycle
+     - Placed cells (estimate)
+   * - 4
+     - 26,886
+     - 1.375
+     - 29,300
+   * - 6
+     - 29,131
+     - 1.575
+     - 31,800
+   * - 8
+     - 31,663
+     - 1.675
+     - 34,600
+   * - 12
+     - 36,837
+     - 1.766
+     - 40,200
+   * - 16
+     - 41,557
+     - 1.809
+     - 45,300
+
+The placed estimate is 1.09 times the synthesized count, the ratio of run p1.
+Depths 4 and 6 miss 1.6. Of the others, 16 comes nearest 50,000 placed cells,
+so ``QUEUE_DEPTH`` is 16. The placed design of run p5 has 45,905 cells before
+the clock tree and hold repair.
 
 
 Timing modes and corners
@@ -522,19 +580,19 @@ What is measured where
      - Result
    * - sustained pairs per cycle
      - testbench, workload run
-     - *pending*
+     - 1.809 (depth 16)
    * - commit bound, full-box flush, the cases where requests meet
      - testbench assertions and directed runs
-     - *pending*
+     - all eleven runs pass
    * - cells, flops, SLVT share, ``QUEUE_DEPTH``
      - synthesis
-     - *pending*
+     - 41,129 cells, 11,838 flops, 5.9% SLVT, depth 16
    * - channel density and global-route overflow
      - floorplan check after the first placement
-     - *pending*
+     - utilization 54.7% overall; per-channel density not yet reported
    * - admission slack
      - placed timing report
-     - *pending*
+     - 540 ps arrival (run p5)
    * - timing, IR drop, DRC and LVS
      - sign-off
-     - *pending*
+     - not yet run on the depth-16 layout
