@@ -375,13 +375,13 @@ module fre_bank #(
   // COMMIT BOUND
   // A reset inside the window clears the pipeline, so those cycles are left out.
   commit_four_edges_after_issue : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     ($past(issue_accumulate_reg, 3) && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3))
     |-> (sum_valid_reg && (sum_address_reg == $past(issue_address_reg, 3)))
   );
 
   head_issued_next_cycle : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     (head_valid && !flush_request) |=> (issue_accumulate_reg && (issue_address_reg == $past(head_address)))
   );
 

@@ -72,8 +72,12 @@ module fre_bank_queue #(
   assign hit_count = offset[3] + {2'b00, hit[3]};
 
   // The admission's registered count of this bank's updates stands in for
-  // hit_count on the pointer and free-count paths, which it shortens.
-  write_count_matches_buses: assert property (@(posedge clk) disable iff (reset) write_count == hit_count);
+  // hit_count on the pointer and free-count paths, which it shortens. The
+  // check waits for a known reset, since a netlist-like start leaves every
+  // flop unknown until the synchronizer has run.
+  write_count_matches_buses : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    write_count == hit_count);
 
   // ENTRY WRITE SELECT
   always_comb begin
