@@ -49,6 +49,7 @@ SLVT_MAX_PCT := 32
 SYNTH_FIGURES := aim 0.9
 
 include tools/tools.mk
+include tools/sim.mk
 
 STAMP := python3 scripts/stamp.py
 CELL_REPORT := python3 scripts/cell_report.py $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
@@ -64,7 +65,7 @@ sdc_matched = if grep -E "not found\.|does nothing" $(1); then echo "a constrain
 # $(call flow_sources,SCRIPT): the stage script and the flow files that it sources.
 flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1)))
 
-.PHONY: synth floorplan slices place equiv early check bench ci signoff picture figures clean FORCE
+.PHONY: synth floorplan slices place equiv early check own bench ci signoff picture figures clean FORCE
 
 # SYNTHESIS
 
@@ -173,13 +174,30 @@ check: $(PLACE_DEF) $(SLICES_DB)
 	    echo "the floorplan check passed a bad case"; exit 1; fi; \
 	    grep -E "FAIL" $(PLACE_DIR)/check_bad_case.log | head -n 3
 
+# Scan shift through every chain at 100 MHz and the four-state reset run, on the RTL and on a netlist with scan,
+# each followed by its bad case, which must fail. OWN_NETLIST is the placed netlist in CI and the final one at
+# sign-off; the chains are those of the placement stage either way.
+OWN_DIR := build/own_checks
+OWN_NETLIST := $(PLACE_NETLIST)
+SCAN_CHAINS := $(PLACE_DIR)/scan_chains.txt
+SCAN_SHIFT = python3 scripts/scan_shift.py --simulator '$(SIM_FOUR_STATE)' --chains $(SCAN_CHAINS)
+RESET_X = python3 scripts/reset_x.py --simulator '$(SIM_FOUR_STATE)'
+
+own: $(OWN_NETLIST) $(PLACE_DB)
+	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_shift
+	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_swapped_si --case tests/cases/scan_swapped_si.txt
+	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_chain_short --case tests/cases/scan_chain_short.txt
+	$(RESET_X) --rtl --out $(OWN_DIR)/reset_rtl
+	$(RESET_X) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/reset_netlist
+	$(RESET_X) --rtl --case tests/cases/reset_x_fifo_count_no_reset.patch --out $(OWN_DIR)/reset_rtl_case
+
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 
-ci: bench place equiv early check
-	@echo "ci: bench, synthesis, placement, equivalence, early constraints and floorplan check passed"
+ci: bench place equiv early check own
+	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check and own gate-level checks passed"
 
 # The routed stages are not in the flow yet, so this stops at the first missing database.
 FINAL_DEF := $(BUILD)/final/$(TOP).def
