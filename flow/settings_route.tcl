@@ -1,0 +1,43 @@
+# CORNERS
+# Setup is repaired at the slow corner and hold at the slow and fast ones.
+# The register file has one view, which serves both.
+set corners {ss ff}
+set corner_liberty_files [dict create \
+    ss $liberty_files \
+    ff [lmap liberty $liberty_files {string map {_SS_ _FF_} $liberty}]]
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+
+# SRAM CLOCKS
+set sram_clock_pins {rclk wclk}
+set sram_clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set sram_clock_slew_limit 60.0              ;# ps at the slow corner, so that typical stays well inside it
+set sram_clock_lead 40.0                    ;# ps ahead of the registers at the SRAM inputs, mean of the corners
+set sram_clock_buffer_offset 1.0            ;# um from the pin edge into the channel
+
+# TIMING REPAIR
+set slew_margin 10                          ;# percent of each slew limit
+set setup_margin 0.0                        ;# ps
+set hold_margin 15.0                        ;# ps, for the step from estimates to extraction
+
+# GLOBAL ROUTE
+set routing_adjustment 0.25
+set sram_pin_keepout_layer M5
+set sram_pin_keepout_half_width 0.04       ;# um either side of the pin column
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# FINISH
+# Gaps take fill of the threshold voltage around them, so each flavour in use needs its own.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+# These are the extraction rules' values.
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
