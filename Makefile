@@ -65,7 +65,7 @@ sdc_matched = if grep -E "not found\.|does nothing" $(1); then echo "a constrain
 # $(call flow_sources,SCRIPT): the stage script and the flow files that it sources.
 flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1)))
 
-.PHONY: synth floorplan slices place equiv early check own bench ci signoff picture figures clean FORCE
+.PHONY: synth floorplan slices place cts global_route route final equiv early check own bench ci signoff picture figures clean FORCE
 
 # SYNTHESIS
 
@@ -139,6 +139,84 @@ $(PLACE_NETLIST): $(PLACE_DB) scripts/write_netlist.tcl
 	    FRE_INPUT=$(PLACE_DB) FRE_NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl)
 	@$(CELL_REPORT) $@ | tee $(PLACE_DIR)/$(TOP)_cells.txt
 
+# CLOCK TREE, ROUTING AND FINISH
+
+# From the clock tree on, the stages read the functional constraints alone: the admission budget is for
+# synthesis and placement.
+ROUTE_ENV = FRE_SDC=$(SDC_FUNC) FRE_THREADS=$(THREADS)
+
+CTS_DIR := $(BUILD)/cts
+CTS_DB := $(CTS_DIR)/$(TOP)_cts.odb
+CTS_INPUTS := $(call flow_sources,flow/cts.tcl)
+
+cts: $(CTS_DB)
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
+	@$(STAMP) $@ $(PLACE_DB) $(SDC_FUNC) $(CTS_INPUTS) --text '$(LAYOUT_VERSION)'
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	@echo "clock tree"
+	@$(call logged,$(CTS_DIR)/cts.log, \
+	    $(ROUTE_ENV) FRE_INPUT=$(PLACE_DB) FRE_OUTPUT=$(CTS_DIR) $(LAYOUT) flow/cts.tcl)
+	@$(call sdc_matched,$(CTS_DIR)/cts.log)
+
+GROUTE_DIR := $(BUILD)/global_route
+GROUTE_DB := $(GROUTE_DIR)/$(TOP)_global_route.odb
+GROUTE_INPUTS := $(call flow_sources,flow/global_route.tcl)
+
+global_route: $(GROUTE_DB)
+
+$(GROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
+	@$(STAMP) $@ $(CTS_DB) $(SDC_FUNC) $(GROUTE_INPUTS) --text '$(LAYOUT_VERSION)'
+
+$(GROUTE_DB): $(GROUTE_DIR)/inputs.sha256
+	@echo "global route"
+	@$(call logged,$(GROUTE_DIR)/global_route.log, \
+	    $(ROUTE_ENV) FRE_INPUT=$(CTS_DB) FRE_OUTPUT=$(GROUTE_DIR) $(LAYOUT) flow/global_route.tcl)
+
+ROUTE_DIR := $(BUILD)/route
+ROUTE_DB := $(ROUTE_DIR)/$(TOP)_route.odb
+ROUTE_INPUTS := $(call flow_sources,flow/detailed_route.tcl)
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DIR)/inputs.sha256: $(GROUTE_DB) FORCE
+	@$(STAMP) $@ $(GROUTE_DB) $(SDC_FUNC) $(ROUTE_INPUTS) --text '$(LAYOUT_VERSION)'
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	@echo "detailed route"
+	@$(call logged,$(ROUTE_DIR)/detailed_route.log, \
+	    $(ROUTE_ENV) FRE_INPUT=$(GROUTE_DB) FRE_OUTPUT=$(ROUTE_DIR) $(LAYOUT) flow/detailed_route.tcl)
+
+FINAL_DIR := $(BUILD)/final
+FINAL_DB := $(FINAL_DIR)/$(TOP)_final.odb
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP)_final.v
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+FINAL_INPUTS := $(call flow_sources,flow/finish.tcl)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+final: $(FINAL_GDS)
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ROUTE_DB) $(FINAL_INPUTS) --text '$(LAYOUT_VERSION)'
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.sha256
+	@echo "fill and final views"
+	@$(call logged,$(FINAL_DIR)/finish.log, \
+	    FRE_THREADS=$(THREADS) FRE_INPUT=$(ROUTE_DB) FRE_OUTPUT=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl)
+	@$(CELL_REPORT) --max-slvt-pct $(SLVT_MAX_PCT) $(FINAL_NETLIST) | tee $(FINAL_DIR)/$(TOP)_cells.txt
+
+# KLayout's Python module. Macros without a layout (the register file) stay empty cells in the GDS.
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	@echo "GDS"
+	@$(call logged,$(FINAL_DIR)/gds.log, \
+	    $(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
+	    $(addprefix --gds ,$(CELL_GDS)) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --black-box fakeregfile_128x64 \
+	    --output $@)
+
 # EQUIVALENCE
 
 # The last netlist of the flow, placed with its scan chains, against the RTL.
@@ -199,12 +277,16 @@ bench:
 ci: bench place equiv early check own
 	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check and own gate-level checks passed"
 
-# The routed stages are not in the flow yet, so this stops at the first missing database.
-FINAL_DEF := $(BUILD)/final/$(TOP).def
-FINAL_GDS := $(BUILD)/final/$(TOP).gds
+# The whole sign-off of the routed design, then the project's own checks on the final netlist and database.
+SIGNOFF_OUT := build/signoff/$(TOP)
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+	@status=0; \
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(TOP).log || status=1; \
+	$(MAKE) --no-print-directory own OWN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FINAL_DEF) $(SLICES_DIR)/slices.txt || status=1; \
+	$(CELL_REPORT) --max-slvt-pct $(SLVT_MAX_PCT) $(FINAL_NETLIST) > /dev/null || status=1; \
+	exit $$status
 
 # PICTURES
 

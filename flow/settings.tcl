@@ -25,13 +25,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set tap_cell TAPCELL_ASAP7_75t_R
 
 # FLOORPLAN
-# The outline follows the synthesis at QUEUE_DEPTH 16: 6,791 um2 of cells
-# and 11,826 flops. The scan swap adds 862 um2 and the taps about 65 um2,
-# and 8% is kept for placement repair, the clock tree and hold buffers.
-# With the eight SRAMs that is 56% of a core 1.5 times as high as it is wide.
+# The outline follows the routed design at QUEUE_DEPTH 16 (run r1): about
+# 8,960 um2 of cells with the scan swap, taps, clock tree, port and hold
+# buffers. With 9,000 um2 and the eight SRAMs, 56% of a core 1.5 times as
+# high as it is wide gives 115.776 x 172.8 um.
 set target_utilization 0.56
 set core_aspect 1.5
-set placed_cell_area 8340.0                 ;# um2
+set placed_cell_area 9000.0                 ;# um2
 set sram_area [expr {8 * 8.36 * 33.6}]
 set core_margin 2.16                        ;# 8 rows, 40 sites
 

@@ -236,8 +236,13 @@ if {$die eq "" || $core eq "" || [dict size $components] == 0 || [dict size $pin
 }
 
 # UTILIZATION
+# Cells, taps and macros count; fill and decap cells, which only the finish
+# stage adds, do not.
 set cell_area 0.0
 foreach {name entry} $components {
+    if {[regexp {^(FILLER|DECAP)} [dict get $entry master]]} {
+        continue
+    }
     lassign [dict get $cell_size [dict get $entry master]] width height
     set cell_area [expr {$cell_area + $width * $height}]
 }
