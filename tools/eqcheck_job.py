@@ -7,16 +7,6 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-# Where the RTL itself leaves a value open (a read past the end of an array, say), the reference holds an x.
-# Under free the netlist would have to match every value of it, so such a reference takes dont_care.
-def golden_x(findings):
-    if findings:
-        with open(findings) as lines:
-            if any(line.split()[:1] == ["x"] for line in lines):
-                return "dont_care"
-    return "free"
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -27,7 +17,7 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE, held in both designs")
     parser.add_argument("--hints", action="append", default=[])
-    parser.add_argument("--findings", help="findings of the reference; an x there relaxes golden_x")
+    parser.add_argument("--findings", help="findings of the reference, kept beside the job")
     parser.add_argument("--budget-s", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -40,7 +30,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
         "mode: replace",
-        f"golden_x: {golden_x(args.findings)}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
     ]
