@@ -36,3 +36,33 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["pkt_data[212]", "pkt_data[213]", "pkt_data[214]", "pkt_data[215]", "pkt_data[216]", "pkt_data[217]", "pkt_data[218]", "pkt_data[219]", "pkt_data[220]", "pkt_data[221]", "pkt_data[222]", "pkt_data[223]", "pkt_data[224]", "pkt_data[225]", "pkt_data[226]", "pkt_data[227]", "pkt_data[228]", "pkt_data[229]", "pkt_data[230]", "pkt_data[231]", "pkt_data[232]", "pkt_data[233]", "pkt_data[234]", "pkt_data[235]", "pkt_data[236]", "pkt_data[237]", "pkt_data[238]", "pkt_data[239]"]
+reason = "flit bits 239 to 212 are zero by the flit format"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no register is wider than 16 bits, so write data bits 31 to 16 are ignored as the specification says"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.bundle_req_reg", "u_csr.counter_req_reg", "u_config_sync.bundle_ack_reg", "u_config_sync.counter_ack_reg", "u_config_sync.core_status_reg", "u_config_sync.core_reset_status_reg"]
+reason = "four-phase request and acknowledge of the bundle push and the counter read, and the status bits, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.bundle_reg", "u_csr.counter_index_reg", "u_config_sync.snapshot_reg"]
+reason = "held data of the four-phase handshakes: the bundle and the counter index are held while the request is up, the snapshot while the acknowledge is up, and each is loaded on the far side only when the synchronized request or acknowledge arrives"
