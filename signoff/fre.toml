@@ -66,3 +66,11 @@ reason = "four-phase request and acknowledge of the bundle push and the counter 
 scheme = "qualified"
 from = ["u_csr.bundle_reg", "u_csr.counter_index_reg", "u_config_sync.snapshot_reg"]
 reason = "held data of the four-phase handshakes: the bundle and the counter index are held while the request is up, the snapshot while the acknowledge is up, and each is loaded on the far side only when the synchronized request or acknowledge arrives"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and stitched into 16 chains after global placement; the RTL declares the scan ports, ties scan_out to 0 and uses scan_en only as the clock gates' test enable"
