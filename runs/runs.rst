@@ -72,3 +72,13 @@ design, from the LEF sizes.
      - not run
      - 10,351 (55%)
      - ``p4_free_count.rst``
+   * - r1
+     - GDS and the whole sign-off run
+     - 16
+     - +22.5 (sign-off, func SS)
+     - 0
+     - +11.9 (sign-off, func FF)
+     - 34 edges over the derated capacity, none short of tracks
+     - 0 (router); 0 (DRC deck)
+     - 8,904 cells, 2,247 SRAMs (56.3%)
+     - ``r1_first_signoff.rst``
