@@ -272,7 +272,35 @@ repair, the clock tree and hold buffers, which gives 8,340 um2 of placed
 cells. With the SRAMs that is a core of 18,924 um2 at 56%: 112.32 x 168.48 um
 (1.50 to 1), on a die of 116.64 x 172.80 um with a 2.16 um margin. The width
 is a multiple of 0.432 um and the height of 2.16 um, so the SRAM grid lines up
-with the core edge. The outline is fixed at RTL freeze.
+with the core edge.
+
+The routed design of run p5's netlist reached 59.8% on that core, because the
+clock tree, the port buffers and about 7,900 hold buffers add about 9% to the
+placed cells. The core was therefore sized for about 9,000 um2 of routed cells
+with the SRAMs at 56%.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 641563d. The outline is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - die
+     - 120.096 x 177.12 um, 21,271 um2
+   * - core
+     - 115.776 x 172.8 um, 20,006 um2, 1.49 to 1, taller than wide
+   * - core margin
+     - 2.16 um on every side
+   * - utilization at the routed database (run r1)
+     - 56.3% (8,904 um2 of cells and taps, 2,247 um2 of SRAMs)
+
+From here on an RTL change needs a reason from a report, a review or a failing
+test, and the reason goes into its commit and into ``runs/``.
 
 The four banks stand in one column between the west inputs and the east
 output, so every bank is equally far from both, and the two long edges take
@@ -589,10 +617,10 @@ What is measured where
      - 41,129 cells, 11,838 flops, 5.9% SLVT, depth 16
    * - channel density and global-route overflow
      - floorplan check after the first placement
-     - utilization 54.7% overall; per-channel density not yet reported
+     - utilization 54.7% placed (p5); routed global overflow 34 edges over the derated capacity, none short of tracks (r1); per-channel density not reported
    * - admission slack
      - placed timing report
      - 540 ps arrival (run p5)
    * - timing, IR drop, DRC and LVS
      - sign-off
-     - not yet run on the depth-16 layout
+     - run r1: setup +22.5 ps, hold +11.9 ps, IR drop 2.57%, DRC and LVS clean
