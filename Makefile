@@ -65,7 +65,7 @@ sdc_matched = if grep -E "not found\.|does nothing" $(1); then echo "a constrain
 # $(call flow_sources,SCRIPT): the stage script and the flow files that it sources.
 flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1)))
 
-.PHONY: synth floorplan slices place cts global_route route final equiv early check own bench ci signoff picture figures clean FORCE
+.PHONY: synth floorplan slices place cts global_route route final handoff equiv early check own bench ci signoff picture figures clean FORCE
 
 # SYNTHESIS
 
@@ -217,6 +217,38 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	    $(addprefix --gds ,$(CELL_GDS)) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --black-box fakeregfile_128x64 \
 	    --output $@)
 
+# HAND-OFF VIEWS
+
+# Abstract, parasitics and copies of the final design, then one timing view per corner, each in a session
+# with only that corner's libraries. The fast view is checked against the slow one, so it is made second.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LEF := $(HANDOFF_DIR)/$(TOP).lef
+HANDOFF_SPEF := $(HANDOFF_DIR)/$(TOP).spef
+HANDOFF_SLOW_LIB := $(HANDOFF_DIR)/$(TOP)_ss.lib
+HANDOFF_FAST_LIB := $(HANDOFF_DIR)/$(TOP)_ff.lib
+HANDOFF_INPUTS := $(sort $(call flow_sources,flow/handoff.tcl) $(call flow_sources,flow/handoff_view.tcl))
+HANDOFF_ENV = FRE_INPUT=$(FINAL_DB) FRE_OUTPUT=$(HANDOFF_DIR) FRE_SDC=$(SDC_FUNC) FRE_THREADS=$(THREADS)
+
+handoff: $(HANDOFF_FAST_LIB)
+
+$(HANDOFF_DIR)/inputs.sha256: $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) FORCE
+	@$(STAMP) $@ $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) $(SDC_FUNC) $(HANDOFF_INPUTS) --text '$(LAYOUT_VERSION)'
+
+$(HANDOFF_LEF) $(HANDOFF_SPEF) &: $(HANDOFF_DIR)/inputs.sha256
+	@echo "hand-off: abstract, parasitics, netlist, constraints and GDS"
+	@$(call logged,$(HANDOFF_DIR)/handoff.log, \
+	    $(HANDOFF_ENV) FRE_NETLIST=$(FINAL_NETLIST) FRE_GDS=$(FINAL_GDS) $(LAYOUT) flow/handoff.tcl)
+
+$(HANDOFF_SLOW_LIB): $(HANDOFF_SPEF)
+	@echo "hand-off: SS timing view"
+	@$(call logged,$(HANDOFF_DIR)/view_ss.log, $(HANDOFF_ENV) FRE_CORNER=ss $(LAYOUT) flow/handoff_view.tcl)
+	@$(call sdc_matched,$(HANDOFF_DIR)/view_ss.log)
+
+$(HANDOFF_FAST_LIB): $(HANDOFF_SLOW_LIB)
+	@echo "hand-off: FF timing view"
+	@$(call logged,$(HANDOFF_DIR)/view_ff.log, $(HANDOFF_ENV) FRE_CORNER=ff $(LAYOUT) flow/handoff_view.tcl)
+	@$(call sdc_matched,$(HANDOFF_DIR)/view_ff.log)
+
 # EQUIVALENCE
 
 # The last netlist of the flow, placed with its scan chains, against the RTL.
@@ -280,7 +312,7 @@ ci: bench place equiv early check own
 # The whole sign-off of the routed design, then the project's own checks on the final netlist and database.
 SIGNOFF_OUT := build/signoff/$(TOP)
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB)
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(TOP).log || status=1; \
 	$(MAKE) --no-print-directory own OWN_NETLIST=$(FINAL_NETLIST) || status=1; \

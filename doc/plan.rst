@@ -591,6 +591,9 @@ Timing modes and corners
      - 1
      - setup and hold along the chains
 
+``fre`` is the only level: it is one flat macro with no hardened block inside,
+so there is no hierarchy to time flat, and sign-off times the whole layout.
+
 Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
 27 ps of setup uncertainty and 8 ps of hold uncertainty on every clock. The
 SRAM arcs carry a 10% derate on their typical-only view.
