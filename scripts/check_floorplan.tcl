@@ -10,6 +10,8 @@ source $settings_file
 # TARGETS
 set utilization_target 0.56
 set utilization_tolerance 0.02
+# Before the clock tree, port and hold buffers (about 4.4 points in run r1)
+set placed_growth_allowance 0.08
 set aspect_target 1.5
 set aspect_tolerance 0.1
 set chain_target 16
@@ -237,10 +239,13 @@ if {$die eq "" || $core eq "" || [dict size $components] == 0 || [dict size $pin
 
 # UTILIZATION
 # Cells, taps and macros count; fill and decap cells, which only the finish
-# stage adds, do not.
+# stage adds, do not. A design with fill is the routed one and is held to the
+# target; a placed one must leave room for what the later stages add.
 set cell_area 0.0
+set routed 0
 foreach {name entry} $components {
     if {[regexp {^(FILLER|DECAP)} [dict get $entry master]]} {
+        set routed 1
         continue
     }
     lassign [dict get $cell_size [dict get $entry master]] width height
@@ -250,9 +255,16 @@ lassign $core core_x0 core_y0 core_x1 core_y1
 set core_width [expr {($core_x1 - $core_x0) / $units}]
 set core_height [expr {($core_y1 - $core_y0) / $units}]
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.1f%% of the core (target %.0f%% +- %.0f points)" [expr {100 * $utilization}] \
-        [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+if {$routed} {
+    result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+        [format "%.1f%% of the core, routed (target %.0f%% +- %.0f points)" [expr {100 * $utilization}] \
+            [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+} else {
+    set placed_low [expr {$utilization_target - $placed_growth_allowance}]
+    result utilization [expr {$utilization >= $placed_low && $utilization <= $utilization_target}] \
+        [format "%.1f%% of the core, placed (from %.0f%% to the target of %.0f%%)" [expr {100 * $utilization}] \
+            [expr {100 * $placed_low}] [expr {100 * $utilization_target}]]
+}
 result utilization_setting [expr {abs($target_utilization - $utilization_target) < 1e-6}] \
     [format "the flow sizes the core for %.0f%%" [expr {100 * $target_utilization}]]
 
