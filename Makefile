@@ -326,10 +326,10 @@ picture: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen FRE_INPUT=$(PLACE_DEF) FRE_IMAGE=$(PLACE_DIR)/$(TOP)_place.png \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
-# The picture in doc/figures is generated here from the placed design, at 0.25 um a pixel.
-figures: $(PLACE_DEF)
-	QT_QPA_PLATFORM=offscreen FRE_INPUT=$(PLACE_DEF) FRE_IMAGE=doc/figures/$(TOP)_place.png FRE_IMAGE_RESOLUTION=0.25 \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/figures.log 2>&1
+# The picture in doc/figures is generated here from the final design, at 0.25 um a pixel.
+figures: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen FRE_INPUT=$(FINAL_DEF) FRE_IMAGE=doc/figures/$(TOP)_final.png FRE_IMAGE_RESOLUTION=0.25 FRE_IMAGE_WIRES=1 \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/figures.log 2>&1
 
 clean:
 	rm -rf $(BUILD) build/signoff

@@ -82,3 +82,13 @@ design, from the LEF sizes.
      - 0 (router); 0 (DRC deck)
      - 8,904 cells, 2,247 SRAMs (56.3%)
      - ``r1_first_signoff.rst``
+   * - r2
+     - whole sign-off, SIGNOFF PASS
+     - 16
+     - +22.5 (sign-off, func SS)
+     - 0
+     - +11.9 (sign-off, func FF)
+     - as r1
+     - 0 (router); 0 (DRC deck)
+     - 8,904 cells, 2,247 SRAMs (56.3%)
+     - ``r2_signoff_pass.rst``

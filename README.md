@@ -9,45 +9,46 @@ packet port while the other box goes on accumulating. A register port on its
 own 250 MHz clock holds destination IDs, box sizes, tile counts and counters.
 The node places four copies of the macro.
 
-![Placed fre, run p5](doc/figures/fre_place.png)
+![Routed fre, run r2](doc/figures/fre_final.png)
 
-The picture is the placed design of run p5 (QUEUE_DEPTH 16), drawn by
-`make figures`: four bank tiles in the centre column, each a mirrored low SRAM
-and a high SRAM with the bit-sliced RD, SUM, FWD1 and FWD2 registers in the
-channel between them.
+The picture is the routed design of run r2 (the same layout as r1) with its signal and clock wires
+(supply nets and cells hidden), drawn by `make figures`: the four bank tiles
+stand in the centre column, each a mirrored low SRAM and a high SRAM with the
+bit-sliced RD, SUM, FWD1 and FWD2 registers in the channel between them; the
+pair-result pins are on the west edge, the packet pins on the east edge.
 
-The RTL is frozen at commit 641563d, with a die of 120.096 x 177.12 um. Run r1
-took that RTL to GDS and through the whole sign-off command: every check
-passed once four configuration entries (allowed constant outputs and unread
-inputs, the crossings, the inserted scan) were added and those checks were run
-again on the same layout. A single whole run with SIGNOFF PASS is still to
-come, so the design is **not signed off** yet.
+**Signed off.** The RTL is frozen at commit 641563d. Run r2, `make signoff`
+from a clean checkout of commit 86e0d01, rebuilt the design from synthesis to
+GDS and ended in `SIGNOFF PASS fre: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, and the project's own checks passed on its
+final netlist and database (excerpts in `runs/r2_signoff_pass.rst`).
 
 ## Targets and results
 
-Figures are from run r1 (sign-off of the layout of commit 4d8c58c, whose RTL
-is the frozen one) unless the run column says otherwise. SRAM figures rest on
-the register file's typical-only view and are estimates.
+Figures are from run r2 unless the run column says otherwise. SRAM figures
+rest on the register file's typical-only view and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +22.5 ps at SS, +146.5 at TT, +207.2 at FF | r1 |
-| Configuration clock | 250 MHz, asynchronous | met in the same run (setup slack above is the worst of both clocks) | r1 |
-| Scan shift | 100 MHz, 16 chains | shift setup +7,370 ps at SS; all 16 chains shift in simulation | r1, `make own` |
-| Hold at SS and FF | 8 ps uncertainty | +11.9 ps at FF, +27.6 ps at SS | r1 |
-| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | sdc, constrained and clocks checks pass; port skew 12.9 ps | r1 |
-| Sustained throughput | at least 1.6 pairs per cycle | 1.809 at QUEUE_DEPTH 16 (workload run) | r1, s3 |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +22.5 ps at SS, +146.5 at TT, +207.2 at FF | r2 |
+| Configuration clock | 250 MHz, asynchronous | met (the setup slack above is the worst of both clocks) | r2 |
+| Scan shift | 100 MHz, 16 chains | shift setup +7,370 ps at SS; all 16 chains shift in simulation | r2 |
+| Hold at SS and FF | 8 ps uncertainty | +11.9 ps at FF, +27.6 ps at SS | r2 |
+| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | sdc, constrained and clocks checks pass; port skew 12.9 ps | r2 |
+| Sustained throughput | at least 1.6 pairs per cycle | 1.809 at QUEUE_DEPTH 16 (workload run) | r2, s3 |
 | Full-box flush | 128 cycles plus latency | 128 flits on consecutive cycles, the first 15 to 16 cycles after the closing pair | bench `fullflush` |
 | Commit bound | at most 8 cycles, uncontended | committed at E7; the RTL assertions hold in every run | bench |
-| Utilization | 56% in a rectangle of about 3:2 | 56.3% routed, core 115.776 x 172.8 um (1.49 to 1) | r1 |
-| SLVT share | at most 32% of cells | 1.6% of the final netlist | r1 |
-| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 2.57% (18.0 mV) on the workload, 85.2 mW | r1 |
-| Sliced registers | at their scripted sites in the routed database | 1,536 of 1,536 | r1, floorplan check |
-| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS passes, 0 router violations | r1 |
-| Sign-off | SIGNOFF PASS in one whole run | not yet: r1 passed 24 checks and its 4 configuration misses passed on rerun | r1 |
+| Utilization | 56% in a rectangle of about 3:2 | 56.3% routed; die 120.096 x 177.12 um, core 115.776 x 172.8 um (1.49 to 1) | r2 |
+| SLVT share | at most 32% of cells | 1.6% of the final netlist | r2 |
+| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 2.57% (18.0 mV) on the workload, 85.2 mW | r2 |
+| Sliced registers | at their scripted sites in the routed database | 1,536 of 1,536 | r2, floorplan check |
+| DRC, LVS, routing | clean | no DRC marker beyond a stock block's, LVS passes, 0 router violations | r2 |
+| Equivalence, crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 260 crossings in 3 schemes | r2 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% and 80% | r2 |
+| Cells | about 50,000 placed | 41,129 synthesized, 55,434 placed at the routed database | r2 |
 
 The runs are listed in `runs/runs.rst`, with a record of each one that decided
-something; `runs/signoff.csv` holds r1's main figures for sign-off's record
+something; `runs/signoff.csv` holds the main figures for sign-off's record
 check.
 
 ## Using the repository
@@ -89,16 +90,16 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## What is open
 
-- One whole `make signoff` run from a clean checkout that ends in SIGNOFF
-  PASS, with the project's own checks on the final netlist.
-- Timing views (Liberty at SS and FF), the block's LEF and SPEF as hand-off
-  views for the node's top level.
 - Two mutants in the sign-off draw are not caught by any port-visible test:
   an inverted SRAM write clock, and an SRAM read enable stuck at 1. A third,
   the configuration side's copy of the core reset status stuck at 1, is
   masked by the push that runs while the core reports that it has no
   configuration. Bank-queue fill levels above 8 are reached only by the
   workload.
+- The hand-off timing models use one extraction for both corners, since the
+  platform's extraction rules hold a single RC model, and the abstract's pin
+  access from a top-level router has not been tried.
+- Only the unmirrored orientation of the block has been laid out.
 - The specification's locked size is 100,000 cells, against the 50,000
   placed cells that the requirements estimate; the design is sized to the
-  estimate (55,434 placed cells, run r1).
+  estimate.
