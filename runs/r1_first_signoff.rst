@@ -35,6 +35,32 @@ scan paths between neighbouring flops. Global routing left 34 gcell edges over
 the derated capacity and none short of real tracks; the detailed router
 finished with no violation.
 
+An earlier trial route of the same netlist on the smaller p5 core showed
+where the wires crowd, by the share of global-route capacity in use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - M3
+     - M4
+     - M6
+   * - west steering spine
+     - 40%
+     - 37%
+     - 21%
+   * - busiest bank channel
+     - 49%
+     - 48%
+     - 32%
+   * - compactor, east
+     - 19%
+     - 20%
+     - 9%
+
+The tightest gcell sat in a bank channel at 102% of what the detailed router
+can fill; the larger r1 core leaves more room there.
+
 The first detailed route of this netlist left 1,178 shorts at the pin columns
 of the four west-facing high SRAMs, whose pins sit on a single M5 track; the
 router took every pin up on that track. A 0.08 um M5 obstruction over each
