@@ -90,12 +90,14 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## What is open
 
-- Two mutants in the sign-off draw are not caught by any port-visible test:
-  an inverted SRAM write clock, and an SRAM read enable stuck at 1. A third,
-  the configuration side's copy of the core reset status stuck at 1, is
-  masked by the push that runs while the core reports that it has no
-  configuration. Bank-queue fill levels above 8 are reached only by the
-  workload.
+- Seven mutants of the sign-off draw survive the bench, within the bars
+  (90% and 80% caught): four in the admission's per-bank space comparison
+  (`rtl/fre_admission.sv`, the bench never drives a queue to the exact fill
+  at which one more update would not fit), the clock gate of a queue entry
+  above the eighth (only the workload fills a queue that far), an inverted
+  SRAM write clock, and the configuration side's copy of the core reset
+  status stuck at 1, which the push that runs while the core reports no
+  configuration masks. None of them has a better test yet.
 - The hand-off timing models use one extraction for both corners, since the
   platform's extraction rules hold a single RC model, and the abstract's pin
   access from a top-level router has not been tried.
