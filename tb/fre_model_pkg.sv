@@ -460,6 +460,224 @@ package fre_model_pkg;
                                    rounds[box][index].touched_count, rounds[box][index].delivered_count)};
       return text;
     endfunction
+
+    // range check against the size of the port's round of the slot's box,
+    // or the size that box will sample when this pair opens it
+    function bit in_range(int port, logic [8:0] slot);
+      fre_round round;
+      int box;
+      box = slot[8];
+      round = find_round(box, current_round[port][box]);
+      if (round == null)
+        return {1'b0, slot[7:0]} < core_config.box_size[box];
+      return {1'b0, slot[7:0]} < round.box_size;
+    endfunction
+  endclass
+
+  // ADMISSION
+  // Cycle model of both skid buffers, the admission rule, the steering
+  // register and the bank queues, so prN_ready can be predicted exactly. It
+  // holds only while no pair is held and no flush runs, because a flush read
+  // takes its bank's queue pop for that cycle.
+
+  typedef logic [3:0][2:0] need_t;         // [bank], in-range updates of one pair
+
+  function automatic need_t pair_need(pair_t pair, bit in_range_i, bit in_range_j);
+    need_t need;
+    need = '0;
+    if (in_range_i)
+      need[pair.slot_i[1:0]] += 3'd1;
+    if (in_range_j)
+      need[pair.slot_j[1:0]] += 3'd1;
+    return need;
+  endfunction
+
+  class fre_admission;
+    int          depth;                    // queue entries per bank
+    need_t       waiting [2][$];           // pairs in the skid buffers, oldest first
+    int          free_count [4];           // queue free counts after the edge
+    int          steer_count [4];          // steering register updates per bank
+    int          priority_port;
+    bit          ready [2];                // prN_ready after the edge
+    int          refused_by_one [4][5][5]; // [bank][steering updates][requested updates]
+    int          fitted_exactly [4][5][5];
+    string       expected;                 // ready and state at the first wrong prediction
+
+    function new(int queue_depth);
+      depth = queue_depth;
+      for (int bank = 0; bank < 4; bank++)
+        for (int steer = 0; steer <= 4; steer++)
+          for (int request = 0; request <= 4; request++) begin
+            refused_by_one[bank][steer][request] = 0;
+            fitted_exactly[bank][steer][request] = 0;
+          end
+    endfunction
+
+    // empty skid buffers, queues and steering register, priority at port 0
+    function void start();
+      for (int port = 0; port < 2; port++) begin
+        waiting[port].delete();
+        ready[port] = 1;
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        free_count[bank] = depth;
+        steer_count[bank] = 0;
+      end
+      priority_port = 0;
+    endfunction
+
+    // ready seen between two edges, against the state after the first
+    function bit ready_matches(logic ready0, logic ready1);
+      if (ready0 === logic'(ready[0]) && ready1 === logic'(ready[1]))
+        return 1;
+      expected = $sformatf("depth %0d expects %b%b with free %0d %0d %0d %0d, steering %0d %0d %0d %0d, buffered %0d %0d, priority %0d",
+                           depth, ready[1], ready[0], free_count[0], free_count[1], free_count[2], free_count[3],
+                           steer_count[0], steer_count[1], steer_count[2], steer_count[3],
+                           waiting[0].size(), waiting[1].size(), priority_port);
+      return 0;
+    endfunction
+
+    // a request of updates to one bank that fits exactly or misses by one
+    function void note_boundary(int bank, int request);
+      int space;
+      if (request == 0)
+        return;
+      space = free_count[bank] - steer_count[bank];
+      if (space == request)
+        fitted_exactly[bank][steer_count[bank]][request]++;
+      else if (space == request - 1)
+        refused_by_one[bank][steer_count[bank]][request]++;
+    endfunction
+
+    // one clk edge: admission from the heads, queue writes and pops, then
+    // the pairs that this edge takes at the ports
+    function void step(bit transfer [2], need_t incoming [2]);
+      bit    head [2];
+      need_t need [2];
+      bit    fit_alone [2];
+      bit    fit_both;
+      bit    alone [2];
+      bit    both;
+      bit    go [2];
+      int    space;
+
+      for (int port = 0; port < 2; port++) begin
+        head[port] = waiting[port].size() > 0;
+        need[port] = head[port] ? waiting[port][0] : '0;
+        fit_alone[port] = 1;
+      end
+      fit_both = 1;
+      for (int bank = 0; bank < 4; bank++) begin
+        space = free_count[bank] - steer_count[bank];
+        for (int port = 0; port < 2; port++) begin
+          if (need[port][bank] > space)
+            fit_alone[port] = 0;
+          if (head[port])
+            note_boundary(bank, need[port][bank]);
+        end
+        if (need[0][bank] + need[1][bank] > space)
+          fit_both = 0;
+        if (head[0] && head[1] && need[0][bank] != 0 && need[1][bank] != 0)
+          note_boundary(bank, need[0][bank] + need[1][bank]);
+      end
+
+      both = head[0] && head[1] && fit_both;
+      for (int port = 0; port < 2; port++)
+        alone[port] = head[port] && fit_alone[port];
+      for (int port = 0; port < 2; port++)
+        go[port] = both || (alone[port] && (priority_port == port || !alone[1 - port]));
+      if (!both && alone[priority_port])
+        priority_port = 1 - priority_port;
+
+      // a queue pops its head every cycle, and takes last cycle's admissions
+      for (int bank = 0; bank < 4; bank++) begin
+        free_count[bank] += (free_count[bank] != depth) - steer_count[bank];
+        steer_count[bank] = (go[0] ? need[0][bank] : 0) + (go[1] ? need[1][bank] : 0);
+      end
+
+      for (int port = 0; port < 2; port++) begin
+        if (go[port])
+          void'(waiting[port].pop_front());
+        if (transfer[port])
+          waiting[port].push_back(incoming[port]);
+        ready[port] = waiting[port].size() < 2;
+      end
+    endfunction
+
+    // boundaries reached per bank, out of the 20 steering and request pairs
+    function string boundaries();
+      string text;
+      int refused;
+      int fitted;
+      text = "";
+      for (int bank = 0; bank < 4; bank++) begin
+        refused = 0;
+        fitted = 0;
+        for (int steer = 0; steer <= 4; steer++)
+          for (int request = 1; request <= 4; request++) begin
+            refused += (refused_by_one[bank][steer][request] > 0);
+            fitted += (fitted_exactly[bank][steer][request] > 0);
+          end
+        text = {text, $sformatf(" bank %0d refused %0d fitted %0d;", bank, refused, fitted)};
+      end
+      return text;
+    endfunction
+  endclass
+
+  // The bench cannot read QUEUE_DEPTH, so every accepted depth is modelled
+  // and each is dropped at its first wrong prediction. The first fill from
+  // empty queues leaves only the true depth.
+  class fre_admission_check;
+    fre_admission candidates [$];
+    bit           active;
+    int           errors;
+    int           cycle;
+
+    function new();
+      active = 0;
+      errors = 0;
+      cycle = 0;
+    endfunction
+
+    function void start();
+      fre_admission candidate;
+      candidates.delete();
+      for (int depth = 4; depth <= 16; depth++) begin
+        candidate = new(depth);
+        candidate.start();
+        candidates.push_back(candidate);
+      end
+      active = 1;
+    endfunction
+
+    function void step(logic ready0, logic ready1, bit transfer [2], need_t incoming [2]);
+      fre_admission survivors [$];
+      cycle++;
+      foreach (candidates[index])
+        if (candidates[index].ready_matches(ready0, ready1))
+          survivors.push_back(candidates[index]);
+      if (survivors.size() == 0) begin
+        errors++;
+        $display("ERROR admission step %0d: pair ready %b%b breaks the admission rule", cycle, ready1, ready0);
+        foreach (candidates[index])
+          $display("  %s", candidates[index].expected);
+        active = 0;
+        return;
+      end
+      candidates = survivors;
+      foreach (candidates[index])
+        candidates[index].step(transfer, incoming);
+    endfunction
+
+    function string summary();
+      string text;
+      text = "queue depth";
+      foreach (candidates[index])
+        text = {text, $sformatf(" %0d", candidates[index].depth)};
+      if (candidates.size() > 0)
+        text = {text, ", space boundaries reached:", candidates[0].boundaries()};
+      return text;
+    endfunction
   endclass
 
 endpackage

@@ -176,6 +176,7 @@ module fre_tb;
   fre_model  model;
   fre_random random;
   fre_random junk_random;              // idle data and pkt_ready, kept apart from the stimulus
+  fre_admission_check admission;
   string     test_name;
   int        seed;
   int        errors;
@@ -270,6 +271,7 @@ module fre_tb;
     bit in_reset;
     bit stall;
     pair_t shown;
+    need_t incoming [2];
 
     cycle++;
     model.cycle = cycle;
@@ -346,7 +348,10 @@ module fre_tb;
       port_transfer[0] = port_offered[0] && pr0_ready === 1'b1;
       port_transfer[1] = port_offered[1] && pr1_ready === 1'b1;
       for (int port = 0; port < 2; port++) begin
+        incoming[port] = '0;
         if (port_transfer[port]) begin
+          incoming[port] = pair_need(port_pair[port], model.in_range(port, port_pair[port].slot_i),
+                                     model.in_range(port, port_pair[port].slot_j));
           model.accept(port, port_pair[port]);
           last_accept_cycle[port] = cycle;
           if (total_accepted == 0)
@@ -357,6 +362,8 @@ module fre_tb;
           total_accepted++;
         end
       end
+      if (admission.active)
+        admission.step(pr0_ready, pr1_ready, port_transfer, incoming);
       stall = (port_offered[0] && pr0_ready !== 1'b1) || (port_offered[1] && pr1_ready !== 1'b1);
       if (stall && rst_n && core_high_edges >= 2)
         stall_high++;
@@ -867,11 +874,58 @@ module fre_tb;
     final_checks("workload");
   endtask
 
+  function automatic int bank_atom(int bank);
+    return 4 * random.below(64) + bank;
+  endfunction
+
+  // A pair with both (B), one (O) or none (N) of its updates in the bank.
+  // The other updates go to fixed banks, so an opening runs the same way
+  // whatever the random atoms.
+  function automatic pair_t bank_pair(int box, int bank, byte kind);
+    case (kind)
+      "B":     return make_pair(box, bank_atom(bank), box, bank_atom(bank), 0);
+      "O":     if (random.below(2))
+                 return make_pair(box, bank_atom(bank), box, bank_atom((bank + 2) % 4), 0);
+               else
+                 return make_pair(box, bank_atom((bank + 2) % 4), box, bank_atom(bank), 0);
+      default: return make_pair(box, bank_atom((bank + 1) % 4), box, bank_atom((bank + 3) % 4), 0);
+    endcase
+  endfunction
+
+  typedef struct {
+    int    prefill;                    // pairs per port with both updates in the bank
+    int    gap;                        // idle cycles after the prefill has been taken
+    string port0;
+    string port1;
+  } opening_t;
+
+  // One port's share of an opening: a letter per pair, a dot per idle cycle.
+  // Two pairs for other banks follow, so an admission a cycle early or late
+  // still shows in prN_ready.
+  task automatic send_opening(int port, int box, int bank, string text);
+    int gap;
+    gap = 0;
+    for (int index = 0; index < text.len(); index++) begin
+      if (text[index] == ".")
+        gap++;
+      else begin
+        send(port, bank_pair(box, bank, text[index]), gap);
+        gap = 0;
+      end
+    end
+    send(port, bank_pair(box, bank, "N"));
+    send(port, bank_pair(box, bank, "N"));
+  endtask
+
   // same-atom updates close together, both ports on one atom, i equal to j,
   // the most negative force and sums that wrap
   task automatic test_hazards();
     int atom;
     int other;
+    int bank;
+    int length;
+    opening_t openings [10];
+    string kinds;
     pair_t pair;
     config_t settings;
 
@@ -879,6 +933,20 @@ module fre_tb;
     settings.dest_id[0] = 16'h00A0;
     settings.dest_id[1] = 16'h00B1;
     write_config(settings);
+
+    // Openings after a prefill of the bank's queue and an idle gap, one
+    // string per port. For queue depths 8 and 16 they bring every steering
+    // count (0 to 4) and request (1 to 4) that can meet the queue space
+    // without a flush to exactly that space and to one update beyond it.
+    openings = '{'{9, 13, "BBBB", "BBOOO"}, '{5, 9, "N.BBO", "BNNBO"}, '{7, 11, "BB", "BBNBO"},
+                 '{0, 20, "NBBO", "BOBB"}, '{5, 9, "BBB", "BNN"}, '{4, 13, "BOB", "BBBN"},
+                 '{3, 11, "OBOO", "BOBOB"}, '{5, 7, "OB", "NONOB"}, '{6, 8, "NBB", "OBONO"},
+                 '{0, 20, "OBO", "OBB"}};
+    kinds = "BBOON";
+
+    // no pair is held and no flush overlaps a pair here, so every prN_ready
+    // follows from the admission rule
+    admission.start();
 
     for (int box = 0; box < 2; box++) begin
       // distances 1 to 4 from one port
@@ -922,10 +990,51 @@ module fre_tb;
         send(0, make_pair(box, 4 * random.below(3), box, 1 + 4 * random.below(2), 0));
         send(1, make_pair(box, 4 * random.below(3), box, 4 * random.below(2), 0));
       end
+
+      // queues held full: both ports on one bank, then each on its own
+      for (bank = 0; bank < 4; bank++)
+        for (int index = 0; index < 60; index++)
+          for (int port = 0; port < 2; port++)
+            send(port, make_pair(box, bank_atom(bank), box, bank_atom(bank), 0));
+      for (int shift = 1; shift < 4; shift++)
+        for (bank = 0; bank < 4; bank++)
+          for (int index = 0; index < 12; index++) begin
+            send(0, make_pair(box, bank_atom(bank), box, bank_atom(bank), 0));
+            send(1, make_pair(box, bank_atom((bank + shift) % 4), box, bank_atom((bank + shift) % 4), 0));
+          end
+      wait_ports_empty(5000, "hazards full queues");
+
+      // openings, both ports starting together
+      for (bank = 0; bank < 4; bank++)
+        foreach (openings[index]) begin
+          for (int count = 0; count < openings[index].prefill; count++)
+            for (int port = 0; port < 2; port++)
+              send(port, bank_pair(box, bank, "B"));
+          wait_ports_empty(500, "hazards prefill");
+          wait_cycles(openings[index].gap);
+          send_opening(0, box, bank, openings[index].port0);
+          send_opening(1, box, bank, openings[index].port1);
+          wait_ports_empty(500, "hazards openings");
+          wait_cycles(40);
+        end
+
+      // random bursts into partly drained queues
+      for (int burst = 0; burst < 60; burst++) begin
+        wait_cycles(random.below(20));
+        bank = random.below(4);
+        for (int port = 0; port < 2; port++) begin
+          length = random.range(2, 8);
+          for (int index = 0; index < length; index++)
+            send(port, bank_pair(box, bank, kinds[random.below(5)]), (index == 0) ? random.below(2) : (random.below(4) == 0));
+        end
+        wait_ports_empty(500, "hazards bursts");
+      end
+
       send(0, make_pair(box, 0, box, 0, 1));
       send(1, make_pair(box, 4, box, 8, 1));
       drain("hazards");
     end
+    $display("hazards: admission model %s", admission.summary());
     final_checks("hazards");
   endtask
 
@@ -1481,6 +1590,26 @@ module fre_tb;
       end
     release_core_reset();
     wait_ready(1000, "core reset while idle");
+    drain("core reset while idle");
+
+    // registers written while the core is held in reset reach it afterwards
+    pulse_core_reset(20);
+    clear_ports();
+    settings.dest_id[0] = 16'h0DD0;
+    settings.dest_id[1] = 16'h0DD1;
+    settings.box_size[0] = 9'd180;
+    settings.tile_count[1][1] = 3;
+    write_config(settings);
+    release_core_reset();
+    wait_ready(1000, "core reset with writes");
+    settle_config();
+    for (int box = 0; box < 2; box++) begin
+      send_tile(0, box, 150);
+      send_tile(0, box, 150);
+      send_tile(1, box, 100);
+      send_tile(1, box, 100);
+    end
+    send_tile(1, 1, 100);
     final_checks("core_reset");
   endtask
 
@@ -1553,7 +1682,7 @@ module fre_tb;
   end
 
   always @(posedge clk) begin
-    if (model != null && model.errors + errors > 40) begin
+    if (model != null && model.errors + admission.errors + errors > 40) begin
       $display("BENCH FAIL (too many errors)");
       $finish;
     end
@@ -1626,6 +1755,7 @@ module fre_tb;
                  ^ {8'(test_name.len()), test_name.len() > 0 ? 8'(test_name[0]) : 8'h0,
                     test_name.len() > 1 ? 8'(test_name[1]) : 8'h0, test_name.len() > 2 ? 8'(test_name[2]) : 8'h0, 32'h0});
     model = new();
+    admission = new();
     $display("test %s seed %0d clock %0.6f ns", test_name, seed, period_ns);
 
     start_up();
@@ -1646,10 +1776,10 @@ module fre_tb;
 
     $display("%s: %0d pairs, %0d flits, %0d rounds flushed, %0d cycles", test_name, total_accepted, flits_total,
              model.rounds_flushed, cycle);
-    if (errors + model.errors == 0)
+    if (errors + model.errors + admission.errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL (%0d errors)", errors + model.errors);
+      $display("BENCH FAIL (%0d errors)", errors + model.errors + admission.errors);
     $finish;
   end
 
