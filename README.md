@@ -90,14 +90,15 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## What is open
 
-- Seven mutants of the sign-off draw survive the bench, within the bars
-  (90% and 80% caught): four in the admission's per-bank space comparison
-  (`rtl/fre_admission.sv`, the bench never drives a queue to the exact fill
-  at which one more update would not fit), the clock gate of a queue entry
-  above the eighth (only the workload fills a queue that far), an inverted
-  SRAM write clock, and the configuration side's copy of the core reset
-  status stuck at 1, which the push that runs while the core reports no
-  configuration masks. None of them has a better test yet.
+- With the hazards run extended after run r2, the bench catches 90% of the
+  sign-off draw and 95% of its control mutants. Four survive: one in the
+  admission's per-bank space comparison (`rtl/fre_admission.sv`, a steering
+  count against a free-count threshold that the bench's fills do not reach),
+  the clock gate of a queue entry above the eighth (only the workload fills a
+  queue that far), an inverted SRAM write clock, and the configuration
+  side's copy of the core reset status stuck at 1, which the push that runs
+  while the core reports no configuration masks. None of them has a better
+  test yet.
 - The hand-off timing models use one extraction for both corners, since the
   platform's extraction rules hold a single RC model, and the abstract's pin
   access from a top-level router has not been tried.
