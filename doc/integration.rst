@@ -40,7 +40,7 @@ the repository.
 ``fre.sdc`` sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
 gives the port delays their reference at the mean clock arrival of the
 block's registers. A top that reads the SDC needs that file, or the same
-helper of its own.
+procedure of its own.
 
 
 Placement

@@ -82,7 +82,7 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for modes `func` and `shift`, and the admission budget read by synthesis and placement |
 | `flow/` | layout stages and their settings |
-| `scripts/` | the project's own checks and build helpers |
+| `scripts/` | the project's own checks and build scripts |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification (`interface.rst`), plan (`plan.rst`), review table (`design_review.rst`) |
 | `runs/` | run table and records |
