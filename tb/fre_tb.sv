@@ -935,13 +935,15 @@ module fre_tb;
     write_config(settings);
 
     // Openings after a prefill of the bank's queue and an idle gap, one
-    // string per port. For queue depths 8 and 16 they bring every steering
-    // count (0 to 4) and request (1 to 4) that can meet the queue space
-    // without a flush to exactly that space and to one update beyond it.
-    openings = '{'{9, 13, "BBBB", "BBOOO"}, '{5, 9, "N.BBO", "BNNBO"}, '{7, 11, "BB", "BBNBO"},
-                 '{0, 20, "NBBO", "BOBB"}, '{5, 9, "BBB", "BNN"}, '{4, 13, "BOB", "BBBN"},
-                 '{3, 11, "OBOO", "BOBOB"}, '{5, 7, "OB", "NONOB"}, '{6, 8, "NBB", "OBONO"},
-                 '{0, 20, "OBO", "OBB"}};
+    // string per port. At queue depths 8 and 16 they bring each of the
+    // admission's space comparisons to the fill level at which it alone
+    // decides, and a pair follows that shows the decision in prN_ready. A
+    // request of one update meets the space exactly only when a flush read
+    // has taken the queue's pop, so those comparisons are left out.
+    openings = '{'{10, 7, "NBOBOO", "OBOO.O"}, '{7, 8, "B", "BBOBB"}, '{7, 9, "BBB.O", "BOOBB"},
+                 '{7, 9, "O.BB", "NNBBNB"}, '{7, 9, "OO", "BBB"}, '{9, 6, "OO", ".BON"},
+                 '{9, 8, "BOO", "OBO"}, '{8, 9, "NOBO", "BOBBB"}, '{11, 9, "OBNBO", "BBOO"},
+                 '{0, 20, "BBO", "BBN"}};
     kinds = "BBOON";
 
     // no pair is held and no flush overlaps a pair here, so every prN_ready
