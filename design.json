@@ -62,7 +62,8 @@
       "+test=order",
       "+test=csr",
       "+test=core_reset",
-      "+test=cfg_reset"
+      "+test=cfg_reset",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/interface.rst",

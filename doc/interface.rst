@@ -240,19 +240,15 @@ the port until that box's flush finishes. The port's later pairs wait behind
 it. The held pair is then admitted normally and opens the next round of the
 box.
 
-Both ports must close the two boxes in the same order. A pair on port p that
-would close box b for p breaks the order when all of these hold:
-
-- the other port has closed the other box and not b,
-- port p has not closed the other box,
-- the pair does not close the other box too.
-
-Such a pair is never admitted, and the FRE sets the order error (STATUS
-bit 1). The port then takes no further pair into the banks, and only a core
-reset clears the error and frees the port. If in one cycle port 0's head would
-close one box and port 1's head the other, and neither port has closed the box
-that the other port is closing, port 1's pair is the one that breaks the
-order.
+The two ports may close the boxes in any order. Traffic can still stop for
+good when each port holds a pair for a box that only that port has closed:
+port 0's head waits for box a, which port 1 has not closed, and port 1's head
+waits for the other box, which port 0 has not closed. Neither port can then
+close the box that the other one waits for, so neither box can flush. This
+happens only when both ports start a box's next round before the other port
+has finished the current one. When both heads are held in this way, the FRE
+sets the order error (STATUS bit 1). The error changes nothing else, and only
+a core reset clears it, which is also the only way out.
 
 The flush of box b starts when both ports have closed b, every admitted update
 to b has been written into its bank, and no other flush is running. The flush
@@ -548,9 +544,10 @@ Where requests meet
      - ``csr_ack`` falls with the reset. If ``csr_req`` is still high when
        the reset ends, the access is done again.
    * - Both ports closing the boxes in opposite orders
-     - The pair that would complete the opposite order is not admitted and
-       the order error is set, as in Boxes, tiles and flushes. A core reset
-       recovers.
+     - Allowed. Each box flushes once both ports have closed it.
+   * - Each port holding a pair for a box that only it has closed
+     - Neither box can flush. The order error is set, as in Boxes, tiles and
+       flushes, and a core reset recovers.
    * - Out-of-range indices
      - The update is dropped and counted, and the pair's box references and
        tile-end still count, also on a tile-end pair. A BOX_SIZE of 0 drops

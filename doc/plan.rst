@@ -29,8 +29,8 @@ Units
      - splitter, range check, admission and the steering register that drives
        the four update buses
    * - ``fre_tile_tracker``
-     - box states, sampled configuration, tile counts, in-flight counts, close
-       order and flush start
+     - box states, sampled configuration, tile counts, in-flight counts,
+       deadlock check and flush start
    * - ``fre_bank_queue``
      - circular queue of one bank, up to four writes per cycle in bus order
    * - ``fre_bank``
@@ -187,11 +187,17 @@ DEST_ID, BOX_SIZE and two TILE_COUNT values, a 16-bit tile count and a closed
 flag for each port, and an in-flight count. Each port has a two-bit note of
 the boxes its current tile has referenced. The in-flight count goes up by the
 in-range updates admitted to the box and down by the banks' ``commit_valid``
-pulses for it, up to four each way per cycle. The close-order check, the
-flush start and the finish follow the interface specification. The tracker
-sends ``flush_start``, ``flush_box`` and the sampled ``flush_dest_id`` to the
-compactor and returns the box to idle on ``flush_done``. The order error is a
-sticky flop cleared by core reset alone.
+pulses for it, up to four each way per cycle. The flush start and the finish
+follow the interface specification. The tracker sends ``flush_start``,
+``flush_box`` and the sampled ``flush_dest_id`` to the compactor and returns
+the box to idle on ``flush_done``.
+
+The ports close the boxes in any order, so admission has no order check. The
+tracker takes from admission, for each port, whether its head is held for a
+box that this port has closed and the other port has not. When both ports
+report this in one cycle, the order error, a sticky flop cleared by core reset
+alone, is set. The check reads only registered state and the heads, and it
+ends at that one flop, off the admission loop.
 
 
 Compactor and output FIFO
@@ -301,6 +307,11 @@ The RTL is frozen at commit 641563d. The outline is fixed with it:
 
 From here on an RTL change needs a reason from a report, a review or a failing
 test, and the reason goes into its commit and into ``runs/``.
+
+One change has been made since: the common closing order was dropped from the
+tile tracker and the admission (design review R15), because it stopped
+traffic that the requirements allow. The outline stayed as it is; run r3
+rebuilt the design on it.
 
 The four banks stand in one column between the west inputs and the east
 output, so every bank is equally far from both, and the two long edges take

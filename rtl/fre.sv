@@ -170,13 +170,10 @@ module fre #(
   // ADMISSION
   logic [3:0][FREE_WIDTH-1:0] queue_free_count;
   logic [1:0][1:0]            port_closed;
-  logic [1:0][1:0]            one_left;
-  logic [1:0][1:0]            tile_refs;
-  logic [1:0]                 order_blocked;
   logic [1:0]                 admit;
   logic [1:0][1:0]            admit_refs;
   logic [1:0]                 admit_tile_end;
-  logic [1:0]                 order_violation;
+  logic [1:0]                 held_alone;
   logic [3:0]                 steer_valid;
   logic [3:0][1:0]            steer_bank;
   logic [3:0]                 steer_box;
@@ -216,14 +213,11 @@ module fre #(
     .pop1              (pop1),
     .queue_free_count  (queue_free_count),
     .port_closed       (port_closed),
-    .one_left          (one_left),
-    .tile_refs         (tile_refs),
-    .order_blocked     (order_blocked),
     .open_wait         (open_wait),
     .admit             (admit),
     .admit_refs        (admit_refs),
     .admit_tile_end    (admit_tile_end),
-    .order_violation   (order_violation),
+    .held_alone        (held_alone),
     .steer_valid       (steer_valid),
     .steer_bank        (steer_bank),
     .steer_box         (steer_box),
@@ -259,14 +253,11 @@ module fre #(
     .admit             (admit),
     .admit_refs        (admit_refs),
     .admit_tile_end    (admit_tile_end),
-    .order_violation   (order_violation),
+    .held_alone        (held_alone),
     .box_size_next     (box_size_next),
     .box_sampling      (box_sampling),
     .open_wait         (open_wait),
     .port_closed       (port_closed),
-    .one_left          (one_left),
-    .tile_refs         (tile_refs),
-    .order_blocked     (order_blocked),
     .steer_valid       (steer_valid),
     .steer_box         (steer_box),
     .commit_valid      (commit_valid),

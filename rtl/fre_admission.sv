@@ -32,14 +32,11 @@ module fre_admission #(
   input  logic [3:0][$clog2(QUEUE_DEPTH + 1) - 1:0]   queue_free_count,
 
   input  logic [1:0][1:0]                             port_closed,    // [port][box]
-  input  logic [1:0][1:0]                             one_left,       // [port][box], next tile end closes
-  input  logic [1:0][1:0]                             tile_refs,      // [port][box]
-  input  logic [1:0]                                  order_blocked,  // [port]
   input  logic [1:0]                                  open_wait,      // [box], may not open this cycle
   output logic [1:0]                                  admit,          // [port]
   output logic [1:0][1:0]                             admit_refs,     // [port][box]
   output logic [1:0]                                  admit_tile_end, // [port]
-  output logic [1:0]                                  order_violation, // [port]
+  output logic [1:0]                                  held_alone,     // [port], held for a box only this port has closed
 
   output logic [3:0]                                  steer_valid,
   output logic [3:0][1:0]                             steer_bank,
@@ -145,54 +142,16 @@ module fre_admission #(
   end
 
   // HOLD RULES
-  logic [1:0]      closed_hold;
-  logic [1:0]      open_hold;
-  logic [1:0][1:0] closes;          // [port][box], a tile end that would close the box
-  logic [1:0]      breaks_order;
-  logic            port0_eligible;
-  logic [1:0]      port1_breaks_if; // [port 0 eligible]
-  logic [1:0]      admissible;
+  logic [1:0] closed_hold;
+  logic [1:0] open_hold;
+  logic [1:0] admissible;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       closed_hold[p] = |(refs[p] & port_closed[p]);
       open_hold[p] = |(refs[p] & open_wait);
-      for (int b = 0; b < 2; b++) begin
-        closes[p][b] = head_tile_end[p] && (tile_refs[p][b] || refs[p][b]) && one_left[p][b] && !port_closed[p][b];
-      end
-    end
-
-    breaks_order[0] = 1'b0;
-    for (int b = 0; b < 2; b++) begin
-      if (closes[0][b] && !closes[0][1 - b] && !port_closed[0][1 - b] && port_closed[1][1 - b] && !port_closed[1][b]) begin
-        breaks_order[0] = 1'b1;
-      end
-    end
-    port0_eligible = head_valid[0] && !closed_hold[0] && !order_blocked[0] && !breaks_order[0];
-
-    // Port 1 is checked against port 0 as if port 0's pair went first, so
-    // when both heads close different boxes in one cycle port 1 offends.
-    // Both outcomes of port 0 are worked out beside its own check, which
-    // then only selects one.
-    for (int e = 0; e < 2; e++) begin
-      logic [1:0] port0_closed_after;
-      for (int b = 0; b < 2; b++) begin
-        port0_closed_after[b] = port_closed[0][b] || ((e == 1) && closes[0][b]);
-      end
-      port1_breaks_if[e] = 1'b0;
-      for (int b = 0; b < 2; b++) begin
-        if (closes[1][b] && !closes[1][1 - b] && !port_closed[1][1 - b] && port0_closed_after[1 - b] && !port0_closed_after[b]) begin
-          port1_breaks_if[e] = 1'b1;
-        end
-      end
-    end
-    breaks_order[1] = port1_breaks_if[port0_eligible];
-
-    // A pair held for one cycle by a box that may not open yet is still seen
-    // by the order rule as if it went, as it would have without the wait.
-    for (int p = 0; p < 2; p++) begin
-      order_violation[p] = head_valid[p] && !closed_hold[p] && !order_blocked[p] && breaks_order[p];
-      admissible[p] = head_valid[p] && !closed_hold[p] && !open_hold[p] && !order_blocked[p] && !breaks_order[p];
+      held_alone[p] = head_valid[p] && |(refs[p] & port_closed[p] & ~port_closed[1 - p]);
+      admissible[p] = head_valid[p] && !closed_hold[p] && !open_hold[p];
     end
   end
 

@@ -13,14 +13,11 @@ module fre_tile_tracker #(
   input  logic [1:0]            admit,              // [port]
   input  logic [1:0][1:0]       admit_refs,         // [port][box]
   input  logic [1:0]            admit_tile_end,     // [port]
-  input  logic [1:0]            order_violation,    // [port]
+  input  logic [1:0]            held_alone,         // [port], head held for a box only this port has closed
   output logic [1:0][8:0]       box_size_next,      // [box], the size in force next cycle
   output logic [1:0]            box_sampling,       // [box], the size follows the configuration copy
   output logic [1:0]            open_wait,          // [box], may not open this cycle
   output logic [1:0][1:0]       port_closed,        // [port][box]
-  output logic [1:0][1:0]       one_left,           // [port][box], next tile end closes
-  output logic [1:0][1:0]       tile_refs,          // [port][box]
-  output logic [1:0]            order_blocked,      // [port]
 
   input  logic [3:0]            steer_valid,
   input  logic [3:0]            steer_box,
@@ -51,6 +48,8 @@ module fre_tile_tracker #(
   logic [1:0][8:0]                 box_size;
   logic [1:0][15:0]                dest_id;
   logic [1:0][1:0][15:0]           tiles_left;        // [port][box]
+  logic [1:0][1:0]                 tile_refs;         // [port][box]
+  logic [1:0][1:0]                 one_left;          // [port][box], next tile end closes
   logic [1:0][1:0]                 tile_pending;      // [port][box]
   logic [1:0][1:0]                 tiles_none_left;   // [port][box]
   logic [1:0][1:0]                 tiles_two_left;    // [port][box]
@@ -241,17 +240,21 @@ module fre_tile_tracker #(
   end
 
   // ORDER ERROR
+  // Each port's head waits for a box that the other port must still close,
+  // so neither box can flush again until a core reset.
+  logic order_error_reg;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      order_blocked <= '0;
-    end else begin
-      order_blocked <= order_blocked | order_violation;
+      order_error_reg <= 1'b0;
+    end else if (&held_alone) begin
+      order_error_reg <= 1'b1;
     end
   end
 
   // STATUS
   assign box_closed_port0 = port_closed[0];
   assign box_closed_port1 = port_closed[1];
-  assign order_error = |order_blocked;
+  assign order_error = order_error_reg;
 
 endmodule

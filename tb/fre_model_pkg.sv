@@ -109,7 +109,7 @@ package fre_model_pkg;
     int          current_round [2][2];     // [port][box]
     int          tiles_seen [2][2];        // [port][box]
     bit          tile_referenced [2][2];    // [port][box]
-    bit          port_blocked [2];
+    pair_t       held_pairs [2][$];         // [port], from the first held pair on
     int          flush_box;
     bit          order_violation;
     bit          allow_order_violation;
@@ -155,8 +155,8 @@ package fre_model_pkg;
           tile_referenced[port][box] = 0;
         end
       end
-      port_blocked[0] = 0;
-      port_blocked[1] = 0;
+      held_pairs[0].delete();
+      held_pairs[1].delete();
       flush_box = -1;
       order_violation = 0;
       pairs_accepted = 0;
@@ -237,46 +237,76 @@ package fre_model_pkg;
       end
     endfunction
 
-    // oldest round of box not yet closed by both ports
-    function fre_round unclosed_round(int box);
-      foreach (rounds[box][index])
-        if (!rounds[box][index].both_closed())
-          return rounds[box][index];
-      return null;
+    // The port has closed the open round of the box and waits for its flush.
+    function bit holds_box(int port, int box);
+      advance_port(port, box);
+      return rounds[box].size() > 0 && rounds[box][0].number < current_round[port][box];
     endfunction
 
-    // a pair that would close boxes in the opposite order from the other port
-    function bit breaks_order(int port, bit closes [2], bit other_closed [2]);
-      int other;
-      fre_round other_round;
-      other = 1 - port;
-      for (int box = 0; box < 2; box++) begin
-        if (!closes[box] || closes[1 - box])
-          continue;
-        other_round = unclosed_round(1 - box);
-        if (other_round == null)
-          continue;
-        if (other_round.closed[other] && !other_round.closed[port] && !other_closed[box])
+    function bit holds(int port, pair_t pair);
+      return holds_box(port, pair.slot_i[8]) || holds_box(port, pair.slot_j[8]);
+    endfunction
+
+    // held for a box that the other port has not closed yet
+    function bit held_alone(int port);
+      pair_t pair;
+      int box;
+      if (held_pairs[port].size() == 0)
+        return 0;
+      pair = held_pairs[port][0];
+      for (int slot = 0; slot < 2; slot++) begin
+        box = (slot == 0) ? pair.slot_i[8] : pair.slot_j[8];
+        if (holds_box(port, box) && !rounds[box][0].closed[1 - port])
           return 1;
       end
       return 0;
     endfunction
 
-    // a pair taken on port (handshake at the coming edge)
+    // Both heads held alone can never move again, which is the order error.
+    function void check_deadlock();
+      if (order_violation || !held_alone(0) || !held_alone(1))
+        return;
+      order_violation = 1;
+      if (!allow_order_violation)
+        error("stimulus: each port holds a pair for a box only it has closed");
+    endfunction
+
+    // pairs behind a flush that has just finished
+    function void release_held();
+      bit moved;
+      do begin
+        moved = 0;
+        for (int port = 0; port < 2; port++)
+          while (held_pairs[port].size() > 0 && !holds(port, held_pairs[port][0])) begin
+            admit(port, held_pairs[port].pop_front());
+            moved = 1;
+          end
+      end while (moved);
+      check_deadlock();
+    endfunction
+
+    // A pair taken on port (handshake at the coming edge). A pair for a box
+    // that its port has closed waits, with every later pair of the port,
+    // until that box's flush is over.
     function void accept(int port, pair_t pair);
+      pairs_accepted++;
+      if (held_pairs[port].size() > 0 || holds(port, pair)) begin
+        held_pairs[port].push_back(pair);
+        check_deadlock();
+        return;
+      end
+      admit(port, pair);
+    endfunction
+
+    function void admit(int port, pair_t pair);
       fre_round round_i;
       fre_round round_j;
       fre_round round;
       bit closes [2];
-      bit other_closed [2];
       bit referenced [2];
       int box_i;
       int box_j;
       int count;
-
-      pairs_accepted++;
-      if (port_blocked[port])
-        return;
 
       box_i = pair.slot_i[8];
       box_j = pair.slot_j[8];
@@ -288,20 +318,11 @@ package fre_model_pkg;
       referenced[box_j] = 1;
       for (int box = 0; box < 2; box++) begin
         closes[box] = 0;
-        other_closed[box] = 0;
         if (pair.tile_end && referenced[box]) begin
           round = find_round(box, current_round[port][box]);
           count = (round != null) ? round.tile_count[port] : core_config.tile_count[port][box];
           closes[box] = (tiles_seen[port][box] + 1 == count);
-          other_closed[box] = (round != null) ? round.closed[1 - port] : (core_config.tile_count[1 - port][box] == 0);
         end
-      end
-      if (breaks_order(port, closes, other_closed)) begin
-        order_violation = 1;
-        port_blocked[port] = 1;
-        if (!allow_order_violation)
-          error($sformatf("stimulus: port %0d closes boxes out of order", port));
-        return;
       end
 
       round_i = port_round(port, box_i);
@@ -414,12 +435,13 @@ package fre_model_pkg;
         flush_box = -1;
         flushes++;
         rounds_flushed++;
+        release_held();
       end
     endfunction
 
     // every round ever opened has left
     function bit idle();
-      return rounds[0].size() == 0 && rounds[1].size() == 0;
+      return rounds[0].size() == 0 && rounds[1].size() == 0 && held_pairs[0].size() == 0 && held_pairs[1].size() == 0;
     endfunction
 
     // rounds closed by both ports and still waiting for their flush
@@ -431,6 +453,10 @@ package fre_model_pkg;
           if (rounds[box][index].both_closed())
             count++;
       return count;
+    endfunction
+
+    function int held_count();
+      return held_pairs[0].size() + held_pairs[1].size();
     endfunction
 
     // STATUS in a quiet state (nothing in flight, no flush running)
@@ -458,6 +484,9 @@ package fre_model_pkg;
           text = {text, $sformatf(" box%0d.round%0d(closed %0d%0d touched %0d sent %0d)", box, rounds[box][index].number,
                                    rounds[box][index].closed[0], rounds[box][index].closed[1],
                                    rounds[box][index].touched_count, rounds[box][index].delivered_count)};
+      for (int port = 0; port < 2; port++)
+        if (held_pairs[port].size() > 0)
+          text = {text, $sformatf(" port%0d.held(%0d)", port, held_pairs[port].size())};
       return text;
     endfunction
 

@@ -219,16 +219,19 @@ module fre_tb;
   longint    stall_low;
   longint    stall_high;
 
-  int        ready_mode;               // 0 high, 1 random stretches, 2 random cycles, 3 low
+  int        ready_mode;               // 0 high, 1 random stretches, 2 random cycles, 3 low, 4 counted flits
   int        ready_stretch;
+  int        ready_budget;             // flits still to take in mode 4
   bit        flit_held;
   logic [255:0] flit_held_data;
   int        flit_cycles [$];
   int        flit_boxes [$];
   bit        log_flits;
   int        flits_total;
+  logic [15:0] flit_ids [$];
 
   int        cfg_cycle;
+  realtime   cfg_rise_time;
   int        cfg_low_edges;
   int        cfg_high_edges;
   bit        cfg_checks;
@@ -262,6 +265,12 @@ module fre_tb;
       end
       2:       return junk_random.next() & 1;
       3:       return 1'b0;
+      4: begin
+        if (ready_budget == 0 || pkt_valid !== 1'b1)
+          return 1'b0;
+        ready_budget--;
+        return 1'b1;
+      end
       default: return 1'b1;
     endcase
   endfunction
@@ -387,6 +396,7 @@ module fre_tb;
         if (log_flits) begin
           flit_cycles.push_back(cycle);
           flit_boxes.push_back(pkt_data[211]);
+          flit_ids.push_back(pkt_data[255:240]);
         end
       end
       else begin
@@ -425,6 +435,7 @@ module fre_tb;
   int           csr_start_release;
   logic [31:0]  csr_held_rdata;
   logic         csr_ack_before;
+  int           counter_reads;         // completed since the configuration reset
 
   function automatic longint counter_low(logic [5:0] addr);
     case (addr)
@@ -441,8 +452,10 @@ module fre_tb;
     case (addr)
       PAIRS_ACCEPTED: return model.pairs_accepted;
       FLITS_SENT:     return model.flits_sent;
-      FLUSHES:        return model.flushes + model.closed_waiting();
-      RANGE_ERRORS:   return model.range_errors;
+      // held pairs may be admitted, and close and flush a round, before the
+      // flush they wait for has sent its last flit
+      FLUSHES:        return model.flushes + model.closed_waiting() + model.held_count();
+      RANGE_ERRORS:   return model.range_errors + 2 * model.held_count();
       STALL_CYCLES:   return stall_high;
       default:        return 0;
     endcase
@@ -487,8 +500,10 @@ module fre_tb;
     end
     if (cfg_low_edges >= 4)
       cfg_checks = 1;
-    if (released)
+    if (released) begin
       host_config = reset_config();
+      counter_reads = 0;
+    end
 
     in_reset = (!cfg_rst_n && cfg_low_edges >= 4) || (cfg_rst_n && cfg_high_edges <= 3);
     rising = csr_ack === 1'b1 && csr_ack_before !== 1'b1;
@@ -513,6 +528,10 @@ module fre_tb;
           if (csr_ack === 1'b1) begin
             if (is_counter(csr_current.addr) && csr_counter_blocked)
               fail($sformatf("counter read %h finished while the core was in reset", csr_current.addr));
+            if (!csr_current.write && is_counter(csr_current.addr))
+              counter_reads++;
+            if (!csr_current.write && csr_current.addr == STATUS && csr_rdata[1] === 1'b1 && !model.allow_order_violation)
+              fail("STATUS shows the order error");
             csr_result[csr_current.id] = csr_rdata;
             csr_held_rdata = csr_rdata;
             csr_high[csr_current.id] = counter_high(csr_current.addr);
@@ -562,6 +581,9 @@ module fre_tb;
   always @(negedge cfg_clk)
     if (model != null)
       cfg_step();
+
+  always @(posedge cfg_clk)
+    cfg_rise_time = $realtime;
 
   // REGISTER ACCESS TASKS
 
@@ -1078,7 +1100,78 @@ module fre_tb;
       send_tile(0, 0, random.range(1, 12), 16);
       send_tile(1, 0, random.range(1, 12), 16);
     end
+    drain("rounds both ports");
+
+    reopen_behind_waiting_flits();
     final_checks("rounds");
+  endtask
+
+  // Box 0 reopens with a new DEST_ID0 while the last six flits of its
+  // previous flush still wait at the packet port. Those flits keep the old
+  // ID, and the next round's flits, whose flush starts behind them, carry
+  // the new one.
+  task automatic reopen_behind_waiting_flits();
+    config_t settings;
+    logic [31:0] value;
+    int old_id_flits;
+    int new_id_flits;
+
+    settings = tile_config(1);
+    settings.dest_id[0] = 16'h0005;
+    settings.dest_id[1] = 16'h0007;
+    write_config(settings);
+
+    // first round: 22 atoms, 11 flits, none taken
+    ready_mode = 4;
+    ready_budget = 0;
+    flit_ids.delete();
+    log_flits = 1;
+    for (int index = 0; index < 10; index++)
+      send(0, make_pair(0, 2 * index, 0, 2 * index + 1, index == 9));
+    send(1, make_pair(0, 20, 0, 21, 1));
+    wait_ports_empty(200, "reopen first round");
+    wait_cycles(100);
+    expect_status(32'h0000_00F0, "reopen first flush held");
+
+    // the new ID reaches the core while the flush is held
+    settings.dest_id[0] = 16'h0009;
+    write_config(settings);
+
+    // the opening pairs of the second round wait for the flush
+    send(0, make_pair(0, 40, 0, 41, 1));
+    send(1, make_pair(0, 42, 0, 43, 1));
+    wait_ports_empty(200, "reopen second round");
+    wait_cycles(50);
+    expect_status(32'h0000_00F0, "reopen pairs held");
+
+    // five flits leave, the last six enter the buffer and the flush finishes
+    ready_budget = 5;
+    wait_cycles(200);
+    if (flit_ids.size() != 5)
+      fail($sformatf("reopen: %0d flits taken, expected 5", flit_ids.size()));
+    csr_read_register(FLUSHES, value);
+    if (value != model.flushes + 1)
+      fail($sformatf("reopen: FLUSHES reads %0d with six flits waiting, expected %0d", value, model.flushes + 1));
+    // the second round has opened, closed and started its flush behind them
+    expect_status(32'h0000_00F0, "reopen second flush behind waiting flits");
+    if (pkt_valid !== 1'b1)
+      fail("reopen: no flit waiting at the packet port");
+
+    ready_mode = 0;
+    drain("reopen");
+    log_flits = 0;
+    old_id_flits = 0;
+    new_id_flits = 0;
+    foreach (flit_ids[index]) begin
+      if (flit_ids[index] == 16'h0005)
+        old_id_flits++;
+      else if (flit_ids[index] == 16'h0009)
+        new_id_flits++;
+      if ((index < 11) != (flit_ids[index] == 16'h0005))
+        fail($sformatf("reopen: flit %0d carries destination %h", index, flit_ids[index]));
+    end
+    if (old_id_flits != 11 || new_id_flits != 2)
+      fail($sformatf("reopen: %0d flits with ID 0005 and %0d with 0009, expected 11 and 2", old_id_flits, new_id_flits));
   endtask
 
   // full-box flushes with pkt_ready low in random stretches
@@ -1333,15 +1426,15 @@ module fre_tb;
     final_checks("range");
   endtask
 
-  // a core reset clears the order error, then a round in the right order
-  task automatic recover_from_order_error(string where);
+  // a core reset clears the order error, then a normal round
+  task automatic recover_from_deadlock(string where);
     pulse_core_reset(20);
     clear_ports();
     model.allow_order_violation = 0;
     send_tile(0, 0, 100);
     send_tile(0, 1, 100);
-    send_tile(1, 0, 100);
     send_tile(1, 1, 100);
+    send_tile(1, 0, 100);
     release_core_reset();
     wait_ready(1000, where);
     drain(where);
@@ -1349,20 +1442,37 @@ module fre_tb;
     expect_counters(where);
   endtask
 
-  task automatic expect_order_stall(string where);
+  // both ports stopped, no flit, STATUS with both boxes open and the error
+  task automatic expect_deadlock(logic [31:0] expected, string where);
     int accepted;
+    int flits;
+    wait_cycles(300);
     accepted = total_accepted;
-    wait_cycles(200);
-    if (total_accepted != accepted)
-      fail($sformatf("%s: pairs still taken after the order error", where));
+    flits = flits_total;
+    wait_cycles(300);
+    if (total_accepted != accepted || flits_total != flits)
+      fail($sformatf("%s: traffic still moving", where));
+    if (port_queue[0].size() == 0 || port_queue[1].size() == 0)
+      fail($sformatf("%s: a port did not stop", where));
     if (!model.order_violation)
-      fail($sformatf("%s: the stimulus did not break the close order", where));
-    $display("%s: STATUS expected %h", where, model.quiet_status());
-    expect_status(model.quiet_status(), where);
+      fail($sformatf("%s: the model saw no deadlock", where));
+    expect_status(expected, where);
     expect_counters(where);
   endtask
 
-  // ports closing the boxes in opposite orders
+  // one port waits for a box that the other has still to close, no error
+  task automatic expect_waiting(logic [31:0] expected, string where);
+    int accepted;
+    wait_cycles(300);
+    accepted = total_accepted;
+    wait_cycles(200);
+    if (total_accepted != accepted)
+      fail($sformatf("%s: pairs taken while a port should wait", where));
+    expect_status(expected, where);
+  endtask
+
+  // the ports may close the boxes in any order, and only a pair held on
+  // each port for a box that the other port has not closed stops traffic
   task automatic test_order();
     config_t settings;
 
@@ -1371,39 +1481,99 @@ module fre_tb;
     settings.dest_id[1] = 16'h0D01;
     write_config(settings);
 
-    // port 0 closes box 0 first, port 1 then tries to close box 1
-    model.allow_order_violation = 1;
-    send_tile(0, 0, 100);
-    send_tile(0, 0, 50);
-    send_tile(1, 1, 100, 256, 60);
-    send_tile(1, 1, 50);
-    wait_cycles(1500);
-    if (port_queue[0].size() == 0 || port_queue[1].size() == 0)
-      fail("order: a port did not stall");
-    expect_order_stall("order port 1 offends");
-    recover_from_order_error("order recovery 1");
+    // opposite orders
+    send_tile(0, 0, 60);
+    send_tile(1, 1, 60);
+    wait_ports_empty(1000, "order opposite");
+    wait_cycles(60);
+    expect_status(32'h0000_0530, "order opposite, each box closed once");
+    send_tile(0, 1, 60);
+    send_tile(1, 0, 60);
+    drain("order opposite");
+    expect_status(32'h0, "order opposite");
 
-    // port 1 closes box 1 first, port 0 then tries to close box 0
-    model.allow_order_violation = 1;
-    send_tile(1, 1, 100);
-    send_tile(1, 1, 50);
-    send_tile(0, 0, 100, 256, 60);
-    send_tile(0, 0, 50);
-    wait_cycles(1500);
-    if (port_queue[0].size() == 0 || port_queue[1].size() == 0)
-      fail("order: a port did not stall");
-    expect_order_stall("order port 0 offends");
-    recover_from_order_error("order recovery 2");
-
-    // both close different boxes in one cycle: port 1 is the offender
-    model.allow_order_violation = 1;
+    // opposite orders at full rate, and with the closing pairs in one cycle
+    for (int round = 0; round < 3; round++) begin
+      send_tile(0, 0, 40 + random.below(20));
+      send_tile(0, 1, 40 + random.below(20));
+      send_tile(1, 1, 40 + random.below(20));
+      send_tile(1, 0, 40 + random.below(20));
+    end
+    drain("order full rate");
     send(0, make_pair(0, 5, 0, 6, 1), 4);
     send(1, make_pair(1, 7, 1, 8, 1), 4);
-    wait_cycles(300);
+    wait_ports_empty(100, "order same cycle");
     if (last_accept_cycle[0] != last_accept_cycle[1])
       fail("order: the two closing pairs were not taken in one cycle");
-    expect_order_stall("order same cycle");
-    recover_from_order_error("order recovery 3");
+    wait_cycles(60);
+    expect_status(32'h0000_0530, "order same cycle");
+    send(0, make_pair(1, 9, 1, 10, 1));
+    send(1, make_pair(0, 11, 0, 12, 1));
+    drain("order same cycle");
+    expect_status(32'h0, "order same cycle");
+
+    // port 0 waits for box 0 while port 1 is idle, then while port 1 closes
+    // box 1 and, last, box 0
+    send_tile(0, 0, 30);
+    send_tile(0, 0, 30);
+    send_tile(0, 1, 30);
+    expect_waiting(32'h0000_0030, "order port 0 waits, port 1 idle");
+    send_tile(1, 1, 30);
+    expect_waiting(32'h0000_0530, "order port 0 waits, port 1 closed box 1");
+    send_tile(1, 0, 30);
+    send_tile(1, 0, 30);
+    drain("order port 0 waits");
+
+    // each port waits for a box that both have closed, behind a flush
+    // held by the packet port
+    ready_mode = 3;
+    send_tile(0, 1, 40);
+    send_tile(1, 1, 40);
+    send_tile(0, 0, 30);
+    send_tile(1, 0, 30);
+    send_tile(0, 0, 20);
+    send_tile(1, 1, 20);
+    expect_waiting(32'h0000_0F70, "order both wait for boxes closed twice");
+    ready_mode = 0;
+    send_tile(0, 1, 20);
+    send_tile(1, 0, 20);
+    drain("order both wait for boxes closed twice");
+
+    // port 0 waits for box 0, which both have closed, and port 1 for box 1,
+    // which only port 1 has closed
+    ready_mode = 3;
+    send_tile(0, 0, 40);
+    send_tile(1, 0, 40);
+    send_tile(1, 1, 30);
+    send_tile(0, 0, 20);
+    send_tile(1, 1, 20);
+    expect_waiting(32'h0000_05F0, "order one waits alone");
+    ready_mode = 0;
+    send_tile(0, 1, 20);
+    send_tile(0, 1, 20);
+    send_tile(1, 0, 20);
+    drain("order one waits alone");
+    expect_status(32'h0, "order without deadlock");
+
+    // each port opens the next round of the box that it alone has closed
+    model.allow_order_violation = 1;
+    send_tile(0, 0, 50);
+    send_tile(0, 0, 20);
+    send_tile(1, 1, 50);
+    send_tile(1, 1, 20);
+    expect_deadlock(32'h0000_0532, "order deadlock");
+    recover_from_deadlock("order recovery 1");
+
+    // the same with the waiting pairs across both boxes, closing in one cycle
+    model.allow_order_violation = 1;
+    send(0, make_pair(1, 20, 1, 21, 1), 4);
+    send(1, make_pair(0, 22, 0, 23, 1), 4);
+    send(0, make_pair(1, 24, 0, 25, 0));
+    send(1, make_pair(1, 26, 0, 27, 0));
+    send_tile(0, 0, 10);
+    send_tile(1, 1, 10);
+    expect_deadlock(32'h0000_0352, "order deadlock across boxes");
+    recover_from_deadlock("order recovery 2");
     final_checks("order");
   endtask
 
@@ -1582,6 +1752,12 @@ module fre_tb;
     drain("core reset after even writes");
     expect_counters("core reset after even writes");
 
+    // counter reads that meet a core reset, after odd and even read counts
+    counter_read_in_reset(1, "counter read in reset, odd count");
+    counter_read_in_reset(0, "counter read in reset, even count");
+    for (int offset = 0; offset < 18; offset += 2)
+      counter_read_before_reset(offset, $sformatf("counter read %0d cycles before reset", offset));
+
     // a third reset while idle, then short tiles
     pulse_core_reset(5);
     clear_ports();
@@ -1615,6 +1791,195 @@ module fre_tb;
     final_checks("core_reset");
   endtask
 
+
+  // The specification bounds no counter read, so a read that waits for the
+  // core gets the 32 cfg_clk cycles that it allows for the bundle after a
+  // reset. The handshake itself needs about six.
+  localparam int COUNTER_READ_BOUND = 32;
+
+  // a short round on both boxes, so that PAIRS_ACCEPTED is not zero
+  task automatic counter_traffic(string where);
+    for (int port = 0; port < 2; port++)
+      for (int box = 0; box < 2; box++) begin
+        send_tile(port, box, 3);
+        send_tile(port, box, 2);
+      end
+    drain(where);
+    if (model.pairs_accepted == 0)
+      fail($sformatf("%s: no pairs before the reset", where));
+  endtask
+
+  task automatic wait_counter_result(int id, int release_cfg_cycle, string where);
+    while (!csr_result.exists(id) && cfg_cycle - release_cfg_cycle < COUNTER_READ_BOUND)
+      @(posedge cfg_clk);
+    if (!csr_result.exists(id))
+      fail($sformatf("%s: no csr_ack %0d cfg_clk cycles after the core reset ended", where, COUNTER_READ_BOUND));
+    csr_wait_for(id);
+  endtask
+
+  // A read started while the core is in reset is answered only after it,
+  // with the cleared counter. After an odd number of reads a toggling
+  // request would find the core's reset copy already answering.
+  task automatic counter_read_in_reset(int parity, string where);
+    int id;
+    int released_at;
+
+    counter_traffic(where);
+    expect_register(PAIRS_ACCEPTED, model.pairs_accepted[31:0], where);
+    if (counter_reads % 2 != parity)
+      expect_register(FLUSHES, model.flushes[31:0], where);
+    if (counter_reads % 2 != parity)
+      fail($sformatf("%s: %0d counter reads, bench expected the other parity", where, counter_reads));
+
+    pulse_core_reset(8);
+    csr_counter_blocked = 1;
+    id = csr_post(0, PAIRS_ACCEPTED, 32'h0);
+    wait_cycles(150);
+    if (csr_req !== 1'b1 || csr_result.exists(id))
+      fail($sformatf("%s: counter read not waiting during the core reset", where));
+    release_core_reset();
+    @(negedge clk);
+    released_at = cfg_cycle;
+    csr_counter_blocked = 0;
+    wait_counter_result(id, released_at, where);
+    if (csr_result[id] !== 32'h0)
+      fail($sformatf("%s: PAIRS_ACCEPTED reads %0d after the core reset, expected 0", where, csr_result[id]));
+    wait_ready(1000, where);
+    expect_counters(where);
+  endtask
+
+  // A read whose request is up when rst_n falls returns the count from
+  // before the reset or the cleared one, and never hangs.
+  task automatic counter_read_before_reset(int offset, string where);
+    int id;
+    int released_at;
+    longint old_count;
+
+    counter_traffic(where);
+    old_count = model.pairs_accepted;
+    id = csr_post(0, PAIRS_ACCEPTED, 32'h0);
+    while (csr_req !== 1'b1)
+      @(posedge clk);
+    wait_cycles(offset);
+    pulse_core_reset(12);
+    release_core_reset();
+    @(negedge clk);
+    released_at = cfg_cycle;
+    wait_counter_result(id, released_at, where);
+    if (csr_result[id] !== 32'h0 && csr_result[id] !== old_count[31:0])
+      fail($sformatf("%s: PAIRS_ACCEPTED reads %0d, expected %0d or 0", where, csr_result[id], old_count));
+    wait_ready(1000, where);
+  endtask
+
+  // After rst_n rises the core holds a bundle within 32 cfg_clk cycles
+  // (128 ns, 144 clk cycles), and prN_ready is a flop loaded from the
+  // core's configuration copy, so both ports are ready 146 cycles after the
+  // edge that first samples rst_n high.
+  localparam int SHORT_RESET_READY_BOUND = 146;
+
+  // A round on both boxes that depends on every configured value: unequal
+  // tile counts, indices above the box sizes and the two destination IDs.
+  task automatic configured_round(string where);
+    send_tile(0, 0, 3, 160);
+    send_tile(0, 0, 2, 160);
+    send_tile(1, 0, 4, 160);
+    send_tile(0, 1, 2, 256);
+    send_tile(1, 1, 2, 256);
+    send_tile(1, 1, 3, 256);
+    send_tile(1, 1, 1, 256);
+    drain(where);
+    if (!model.idle())
+      fail($sformatf("%s: rounds left open:%s", where, model.describe()));
+  endtask
+
+  // Core resets of three clk cycles, shorter than one cfg_clk period, with
+  // the falling edge of rst_n in each ninth of the cfg_clk period.
+  task automatic test_short_reset();
+    config_t settings;
+    real phases [$];
+    real phase;
+    real widest;
+    int released_at;
+    int ready_after;
+    int waited;
+
+    settings = host_config;
+    settings.dest_id[0] = 16'h0A53;
+    settings.dest_id[1] = 16'h0B35;
+    settings.box_size[0] = 9'd120;
+    settings.box_size[1] = 9'd200;
+    settings.tile_count[0][0] = 2;
+    settings.tile_count[1][0] = 1;
+    settings.tile_count[0][1] = 1;
+    settings.tile_count[1][1] = 3;
+    write_config(settings);
+    configured_round("short reset before");
+
+    for (int pulse = 0; pulse < 9; pulse++) begin
+      // with a flush's flits left at the packet port on odd pulses
+      if (pulse % 2 == 1) begin
+        ready_mode = 3;
+        send(0, make_pair(0, 1, 0, 2, 1));
+        send(0, make_pair(0, 5, 0, 6, 1));
+        send(1, make_pair(0, 3, 0, 4, 1));
+        wait_ports_empty(100, "short reset flits");
+        wait_cycles(40);
+        if (pkt_valid !== 1'b1)
+          fail("short reset: no flit waiting before the reset");
+      end
+
+      // rst_n falls on the negedge after the posedge picked here
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        phase = $realtime + period_ns / 2.0 - cfg_rise_time;
+        if (phase >= cfg_period_ns)
+          phase -= cfg_period_ns;
+      end while (int'($floor(phase * 9.0 / cfg_period_ns)) != pulse && waited < 2000);
+      phases.push_back(phase);
+      rst_n_request = 1'b0;
+      wait_cycles(3);
+      rst_n_request = 1'b1;
+
+      // From the edge that takes the reset values until the bundle is back.
+      // The bench's negedge step runs first, so the checks wait a little.
+      @(negedge clk);
+      #0.01;
+      released_at = cycle;
+      ready_after = -1;
+      while (cycle - released_at <= SHORT_RESET_READY_BOUND) begin
+        if (pr0_ready === 1'b1 && pr1_ready === 1'b1) begin
+          ready_after = cycle - released_at;
+          break;
+        end
+        if (pr0_ready !== 1'b0 || pr1_ready !== 1'b0 || pkt_valid !== 1'b0)
+          fail($sformatf("short reset %0d: pair ready %b%b, pkt_valid %b before the bundle is back", pulse,
+                         pr1_ready, pr0_ready, pkt_valid));
+        @(negedge clk);
+        #0.01;
+      end
+      $display("short reset %0d: rst_n fell %.3f ns after a cfg_clk edge, ports ready after %0d cycles", pulse, phase, ready_after);
+      if (ready_after < 0) begin
+        fail($sformatf("short reset %0d: pair ports not ready within %0d cycles", pulse, SHORT_RESET_READY_BOUND));
+        wait_ready(3000, "short reset");
+      end
+      ready_mode = 0;
+
+      // nothing written since the configuration above
+      configured_round($sformatf("short reset %0d", pulse));
+    end
+
+    // the nine phases cover the cfg_clk period
+    phases.sort();
+    widest = phases[0] + 4.0 - phases[$];
+    for (int index = 1; index < phases.size(); index++)
+      if (phases[index] - phases[index - 1] > widest)
+        widest = phases[index] - phases[index - 1];
+    if (widest > 2.0 * cfg_period_ns / 9.0)
+      fail($sformatf("short reset: phases leave a gap of %.3f ns", widest));
+    final_checks("short_reset");
+  endtask
 
   // configuration reset alone, with rounds in flight
   task automatic test_cfg_reset();
@@ -1736,6 +2101,8 @@ module fre_tb;
     csr_random_gaps = 0;
     csr_counter_blocked = 0;
     csr_ack_before = 1'b0;
+    counter_reads = 0;
+    ready_budget = 0;
     release_cycle = 0;
     stimulus_generation = 0;
     for (int port = 0; port < 2; port++) begin
@@ -1773,6 +2140,7 @@ module fre_tb;
       "csr":        test_csr();
       "core_reset": test_core_reset();
       "cfg_reset":  test_cfg_reset();
+      "short_reset": test_short_reset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
