@@ -7,6 +7,25 @@ every one below was fixed in the plan. The last column names the testbench
 run or the layout check that covers it. A later change to the architecture is
 reviewed the same way and added here.
 
+R12 to R15 come from a second reading of the plan after the RTL freeze. The
+specification already settled R12 to R14, and each of them now has a directed
+test that passes on the frozen RTL (commit 641563d) and on the RTL of run r3.
+R15 changed the tile tracker and the admission after the freeze (run r3).
+Each new test was also run once on a copy of the RTL broken the way its case
+describes, and failed there:
+
+- R12: ``pkt_data`` bits 255:240 taken from the flushing box's current ID
+  instead of the FIFO entry; ``+test=stalls`` reports flits with the next
+  round's destination.
+- R13: the core's counter acknowledge not cleared by core reset;
+  ``+test=core_reset`` reports a counter read that finished during the
+  reset.
+- R14: the push started only after a write, a configuration reset or the
+  seen fall of the core's reset status; ``+test=short_reset`` reports pair
+  ports that stay closed.
+- R15: the frozen RTL, which enforces a common closing order;
+  ``+test=order`` reports the order error on opposite closing orders.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 29 25
@@ -94,11 +113,11 @@ reviewed the same way and added here.
        port 1 closes box 1 and holds a pair for box 1's next round. Each box
        waits for the port that is held.
      - major
-     - Both ports must close the boxes in the same order. The pair that
-       would break it is not admitted and a sticky order error is set in
-       STATUS, cleared by core reset.
-     - ``+test=order`` (breaks the rule, sees the error bit and recovers by core
-       reset), and an assertion that the other runs keep the rule
+     - A sticky order error in STATUS, cleared by core reset, shows the
+       deadlock. The first fix, a common closing order enforced at
+       admission, was replaced after R15.
+     - ``+test=order`` (the deadlock sets the error bit and a core reset
+       recovers)
    * - R9
      - About 263 to 300 um2 of slices, adders, select, address pipeline and
        delay cells in an 11 um channel (15 um less the halos) of 34 um rows
@@ -129,6 +148,56 @@ reviewed the same way and added here.
      - A four-phase handshake, with ``csr_ack`` held until ``csr_req`` is
        sampled low.
      - ``+test=csr`` (back-to-back requests and counter reads)
+   * - R12
+     - DEST_ID0 is rewritten during box 0's flush and ``pkt_ready`` falls
+       with the last six flits in the output FIFO. The flush finishes, box 0
+       reopens and samples the new ID. If a FIFO entry held only bits 211:0
+       and took bits 255:240 from the box, the waiting flits would leave
+       with the next round's destination, and ``pkt_data`` would change while
+       ``pkt_valid`` waits.
+     - critical
+     - Each FIFO entry stores the 16-bit destination ID with the flit (228
+       bits), and a flush finishes when its last flit enters the FIFO. The
+       specification held this before the case was raised.
+     - ``+test=stalls`` (DEST_ID rewritten during a flush whose last flits
+       wait, then a reopening with the new ID) and the bench's check that
+       ``pkt_data`` holds while ``pkt_valid`` waits
+   * - R13
+     - With toggles for counter reads, after an odd number of reads a
+       core-only reset clears the core's side to 0 while the host's request
+       toggles to 0 during the reset. The core then sees no new request and
+       the read hangs, or a level compare answers at once with stale data.
+     - critical
+     - A four-phase level request and acknowledge for counter reads, both
+       reset low, with the request raised only after the acknowledge is seen
+       low, and no snapshot while the core is in reset. The specification
+       held this before the case was raised.
+     - ``+test=core_reset`` (counter reads started during a core-only reset
+       after an odd and an even number of earlier reads)
+   * - R14
+     - ``rst_n`` is low for three core cycles, shorter than a ``cfg_clk``
+       period. The core clears its configuration and holds ``prN_ready`` low,
+       but in about a third of the phases no ``cfg_clk`` edge sees its reset
+       status, so a push started only on its fall never comes.
+     - major
+     - The configuration side also starts a push whenever STATUS bit 0 (no
+       bundle loaded) is set and no push runs. The specification held this
+       before the case was raised.
+     - ``+test=short_reset`` (three-cycle core resets at eight phases against
+       ``cfg_clk``, no register write after them)
+   * - R15
+     - Port 0 sends a tile of box 0 and then one of box 1, port 1 a tile of
+       box 1 and then one of box 0. Under a rule that both ports close the
+       boxes in the same order, port 1's first tile-end is refused, port 0
+       cannot finish box 0 and the traffic stops, although requirement 2d
+       sets no common order and the traffic completes without the rule.
+     - major
+     - The ports close the boxes in any order. The order error is set only
+       for the real deadlock, in which each port's head is held for a box
+       that only that port has closed, and it blocks nothing.
+     - ``+test=order`` (opposite closing orders complete, the real deadlock
+       sets the error and a core reset recovers), and an assertion that the
+       other runs never set the error
 
 The following were checked and found sound: the negation of -2^23 with a
 negate bit and carry-in, the three-cycle forwarding depth, first-touch zero, a
