@@ -414,7 +414,9 @@ that change together may be seen in different reads.
 
 The counters are 32 bits wide and wrap. They count only while the core is out
 of reset and are cleared by a core reset alone. A counter read takes a
-snapshot of the counter in the core when the core sees the request.
+snapshot of the counter in the core when the core sees the request. The
+request reaches the core after ``csr_req`` rises, and the snapshot is taken at
+least two ``cfg_clk`` periods before ``csr_ack`` rises.
 
 The configuration registers reach the core as one bundle of 115 bits (CTRL,
 DEST_ID0 and DEST_ID1, BOX_SIZE0 and BOX_SIZE1, the four TILE_COUNT registers).

@@ -404,6 +404,8 @@ module fre_tb;
         flit_held_data = pkt_data;
       end
     end
+
+    record_counters();
   endtask
 
   always @(negedge clk)
@@ -459,6 +461,35 @@ module fre_tb;
       STALL_CYCLES:   return stall_high;
       default:        return 0;
     endcase
+  endfunction
+
+  // counter bounds by core cycle
+  typedef struct {
+    realtime          stamp;
+    logic [4:0][63:0] high;            // register index minus 0x10
+  } counter_record_t;
+
+  counter_record_t counter_history [$];
+
+  function automatic void record_counters();
+    counter_record_t entry;
+    entry.stamp = $realtime;
+    for (int index = 0; index < 5; index++)
+      entry.high[index] = counter_high(6'(PAIRS_ACCEPTED + index));
+    counter_history.push_back(entry);
+    if (counter_history.size() > 64)
+      void'(counter_history.pop_front());
+  endfunction
+
+  // The core takes the snapshot at least two cfg_clk periods before csr_ack
+  // rises, so a read may not exceed the model's count at that time.
+  function automatic longint counter_high_before(logic [5:0] addr, realtime limit);
+    if (!is_counter(addr))
+      return counter_high(addr);
+    for (int index = counter_history.size() - 1; index >= 0; index--)
+      if (counter_history[index].stamp <= limit)
+        return longint'(counter_history[index].high[addr - PAIRS_ACCEPTED]);
+    return counter_high(addr);
   endfunction
 
   // the host keeps the request up for 0 to 2 cycles after it sees the ack
@@ -534,7 +565,7 @@ module fre_tb;
               fail("STATUS shows the order error");
             csr_result[csr_current.id] = csr_rdata;
             csr_held_rdata = csr_rdata;
-            csr_high[csr_current.id] = counter_high(csr_current.addr);
+            csr_high[csr_current.id] = counter_high_before(csr_current.addr, cfg_rise_time - 2.0 * cfg_period_ns);
             if (csr_start_release != core_releases)
               csr_low[csr_current.id] = 0;
             csr_hold = junk_random.range(0, 2);
@@ -636,7 +667,8 @@ module fre_tb;
     end
   endtask
 
-  // a counter read while traffic runs lies between the model before and after
+  // a counter read while traffic runs lies between the model at the request
+  // and at the latest snapshot time
   task automatic expect_counter_live(logic [5:0] addr, string where);
     int id;
     longint value;
@@ -1675,6 +1707,7 @@ module fre_tb;
     wait_cycles(200);
     if (total_accepted != accepted)
       fail("csr: pairs taken while CTRL.enable is 0");
+    expect_counter_live(STALL_CYCLES, "csr stalls while disabled");
     expect_register(CTRL, 32'h0, "csr disabled");
     csr_write_register(CTRL, 32'h1);
     drain("csr enable");
