@@ -62,8 +62,8 @@ Power
 
 VDD and VSS are pins on the block's M9 straps, which run over an M8 and M7
 mesh down to the rails. The top feeds them from its own grid on M9. With the
-supply pins as ideal sources, the block's own static drop is 2.57% (18.0 mV)
-on the signed-off workload (85.2 mW, 1.5 mW for each register file, run r1).
+supply pins as ideal sources, the block's own static drop is 2.57% (18 mV)
+on the signed-off workload (85.0 mW, 1.5 mW for each register file, run r3).
 The 3% limit covers the block and the top together, since their drops add, so
 the top's grid has about 0.4% of the supply left for its path to the block's
 pins unless the limit is shared out otherwise. Power and drop rest on the
@@ -75,7 +75,7 @@ Clocks, resets and timing
 
 ``clk`` (1.125 GHz) and ``cfg_clk`` (250 MHz) are asynchronous to each other.
 Each has its own tree inside the block; the mean arrival at the registers is
-291 ps at SS for ``clk`` and 159 ps for ``cfg_clk`` (run r1). The node
+292 ps at SS for ``clk`` and 159 ps for ``cfg_clk`` (run r3). The node
 balances its tree to this insertion delay, and the port budgets (355 ps on the
 pair ports, 445 ps on the packet port, 2.0 ns on the register port) count from
 it.

@@ -625,7 +625,7 @@ What is measured where
      - 1.809 (depth 16)
    * - commit bound, full-box flush, the cases where requests meet
      - testbench assertions and directed runs
-     - all eleven runs pass
+     - all twelve runs pass (run r3)
    * - cells, flops, SLVT share, ``QUEUE_DEPTH``
      - synthesis
      - 41,129 cells, 11,838 flops, 5.9% SLVT, depth 16
@@ -637,4 +637,6 @@ What is measured where
      - 540 ps arrival (run p5)
    * - timing, IR drop, DRC and LVS
      - sign-off
-     - run r1: setup +22.5 ps, hold +11.9 ps, IR drop 2.57%, DRC and LVS clean
+     - run r1: setup +22.5 ps, hold +11.9 ps, IR drop 2.57%, DRC and LVS clean;
+       run r3, after the closing-order change: setup +40.5 ps, hold +12.0 ps,
+       IR drop 2.57%, DRC and LVS clean

@@ -92,3 +92,13 @@ design, from the LEF sizes.
      - 0 (router); 0 (DRC deck)
      - 8,904 cells, 2,247 SRAMs (56.3%)
      - ``r2_signoff_pass.rst``
+   * - r3
+     - whole sign-off, SIGNOFF PASS, after the closing-order change
+     - 16
+     - +40.5 (sign-off, func SS)
+     - 0
+     - +12.0 (sign-off, func FF)
+     - 3 edges over the derated capacity after repair, none short of tracks
+     - 0 (router); 0 (DRC deck)
+     - 8,917 cells, 2,247 SRAMs (56.4%)
+     - ``r3_order_change.rst``
