@@ -57,3 +57,10 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_sustained_pairs_per_cycle"
 min = 1.6
+
+# OUTLINE
+# Fixed at RTL freeze: die 120.096 x 177.12 um, for 56% utilization at about 3:2.
+
+[[goal]]
+figure = "die_area_um2"
+max = 21272
