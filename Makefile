@@ -309,6 +309,27 @@ bench:
 ci: bench place equiv early check own
 	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check and own gate-level checks passed"
 
+# Hold buffers by path class, polarity inverters and cell area by floorplan band, measured on the final layout.
+# The target has no prerequisites because it must never rebuild the layout it measures; a missing input fails it.
+# The bad case is the final DEF without its SRAMs, and the measurement must fail on it.
+MEASURE_DIR := $(BUILD)/measure
+MEASURE = python3 scripts/measure_layout.py $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
+    --timing $(MEASURE_DIR) --netlist $(FINAL_NETLIST) --netlist $(SYNTH_NETLIST)
+
+.PHONY: measure
+
+measure:
+	@mkdir -p $(MEASURE_DIR)
+	@$(call logged,$(MEASURE_DIR)/measure_layout.log, \
+	    FRE_INPUT=$(FINAL_DB) FRE_SPEF=$(ROUTE_DIR)/$(TOP)_route.spef FRE_SDC=$(SDC_FUNC) FRE_CHAINS=$(SCAN_CHAINS) \
+	    FRE_OUTPUT=$(MEASURE_DIR) FRE_THREADS=$(THREADS) $(LAYOUT) scripts/measure_layout.tcl)
+	$(MEASURE) --def $(FINAL_DEF) --out $(MEASURE_DIR)/measure.txt
+	@echo "measurement on a bad case (the final DEF without its SRAMs), which must fail:"
+	@grep -v -w fakeregfile_128x64 $(FINAL_DEF) > $(MEASURE_DIR)/no_srams.def
+	@if $(MEASURE) --def $(MEASURE_DIR)/no_srams.def --out $(MEASURE_DIR)/no_srams.txt \
+	    > $(MEASURE_DIR)/no_srams.log 2>&1; then echo "the measurement passed a bad case"; exit 1; fi; \
+	    rm -f $(MEASURE_DIR)/no_srams.def; grep "FAIL" $(MEASURE_DIR)/no_srams.log
+
 # The whole sign-off of the routed design, then the project's own checks on the final netlist and database.
 SIGNOFF_OUT := build/signoff/$(TOP)
 
