@@ -500,6 +500,16 @@ reset, except
 STALL_CYCLES, which counts the cycles in which a port is offered a pair before
 the bundle has loaded.
 
+After a core reset alone, with CTRL.enable written to 1 at least 32
+``cfg_clk`` cycles before ``rst_n`` falls and left alone until the ports are
+ready, both ``prN_ready`` rise no sooner than three ``clk`` cycles after
+``rst_n`` rises. They rise no later than four ``cfg_clk`` cycles plus nine
+``clk`` cycles after ``rst_n`` falls, or five ``clk`` cycles after it rises if
+that is later, because the push starts once the configuration side sees STATUS
+bit 0 set. For a reset of the minimum four ``clk`` cycles this is 2.67 ns to
+20.44 ns after ``rst_n`` rises at the specified periods (0.67 to 5.11
+``cfg_clk`` cycles).
+
 
 Where requests meet
 -------------------

@@ -865,6 +865,102 @@ module fre_tb;
     end
   endtask
 
+  // READY BOUND AFTER A CORE RESET ALONE
+
+  bit      release_checks;             // set by the reset runs
+  bit      release_pending;
+  int      release_count;
+  realtime core_fall_time;
+  realtime core_rise_time;
+  realtime enable_write_time = -1.0e9;
+  realtime cfg_reset_time = -1.0e9;
+  realtime release_fastest;
+  realtime release_slowest;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n !== 1'b1)
+      cfg_reset_time = $realtime;
+    if (csr_req === 1'b1 && csr_write === 1'b1 && csr_addr == CTRL)
+      enable_write_time = $realtime;
+  end
+
+  // CTRL.enable at 1 in the core's copy before rst_n falls, and neither it
+  // nor the configuration side touched until the ports are ready
+  function automatic bit release_qualifies();
+    realtime quiet_from;
+    quiet_from = core_fall_time - 32.0 * cfg_period_ns;
+    return host_config.enable == 1'b1 && enable_write_time < quiet_from && cfg_reset_time < quiet_from;
+  endfunction
+
+  function automatic realtime release_earliest();
+    return 3.0 * period_ns;
+  endfunction
+
+  function automatic realtime release_latest();
+    realtime latest;
+    latest = 4.0 * cfg_period_ns + 9.0 * period_ns - (core_rise_time - core_fall_time);
+    return latest > 5.0 * period_ns ? latest : 5.0 * period_ns;
+  endfunction
+
+  function automatic void release_outside(bit ready, realtime elapsed);
+    string state;
+    string text;
+    state = ready ? "ready" : "not ready";
+    text = $sformatf("core reset release: ports %s %.3f ns after rst_n rose (low %.3f ns), bound %.3f to %.3f ns",
+                     state, elapsed, core_rise_time - core_fall_time, release_earliest(), release_latest());
+    fail(text);
+    $error("%s", text);
+  endfunction
+
+  // A new fall before the ports are ready ends the measurement, and it fails
+  // only if the bound had already passed.
+  always @(negedge rst_n) begin
+    if (release_pending && $realtime - core_rise_time > release_latest())
+      release_outside(0, $realtime - core_rise_time);
+    release_pending = 0;
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_time = $realtime;
+    release_pending = release_checks && release_qualifies();
+  end
+
+  always @(pr0_ready or pr1_ready) begin
+    realtime elapsed;
+    if (release_pending && release_qualifies() && pr0_ready === 1'b1 && pr1_ready === 1'b1) begin
+      release_pending = 0;
+      elapsed = $realtime - core_rise_time;
+      if (elapsed < release_earliest() || elapsed > release_latest())
+        release_outside(1, elapsed);
+      else begin
+        $display("core release %0d: ports ready %.3f ns after rst_n rose, low %.3f ns, bound %.3f to %.3f ns",
+                 release_count, elapsed, core_rise_time - core_fall_time, release_earliest(), release_latest());
+        if (release_count == 0 || elapsed < release_fastest)
+          release_fastest = elapsed;
+        if (release_count == 0 || elapsed > release_slowest)
+          release_slowest = elapsed;
+        release_count++;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (release_pending && !release_qualifies())
+      release_pending = 0;
+    if (release_pending && $realtime - core_rise_time > release_latest()) begin
+      release_outside(0, $realtime - core_rise_time);
+      release_pending = 0;
+    end
+  end
+
+  task automatic report_releases(string where, int expected);
+    $display("%s: %0d core releases checked, ports ready %.3f to %.3f ns after rst_n rose", where, release_count,
+             release_fastest, release_slowest);
+    if (release_count != expected)
+      fail($sformatf("%s: %0d core releases met the ready bound, %0d expected", where, release_count, expected));
+  endtask
+
   // TESTS
 
   function automatic config_t tile_config(int count);
@@ -1729,6 +1825,7 @@ module fre_tb;
     config_t settings;
     int id;
 
+    release_checks = 1;
     settings = tile_config(2);
     settings.dest_id[0] = 16'h0C00;
     write_config(settings);
@@ -1821,6 +1918,7 @@ module fre_tb;
       send_tile(1, box, 100);
     end
     send_tile(1, 1, 100);
+    report_releases("core_reset", 15);
     final_checks("core_reset");
   endtask
 
@@ -1936,6 +2034,7 @@ module fre_tb;
     int ready_after;
     int waited;
 
+    release_checks = 1;
     settings = host_config;
     settings.dest_id[0] = 16'h0A53;
     settings.dest_id[1] = 16'h0B35;
@@ -2011,6 +2110,7 @@ module fre_tb;
         widest = phases[index] - phases[index - 1];
     if (widest > 2.0 * cfg_period_ns / 9.0)
       fail($sformatf("short reset: phases leave a gap of %.3f ns", widest));
+    report_releases("short_reset", 9);
     final_checks("short_reset");
   endtask
 
