@@ -228,14 +228,18 @@ HANDOFF_SLOW_LIB := $(HANDOFF_DIR)/$(TOP)_ss.lib
 HANDOFF_FAST_LIB := $(HANDOFF_DIR)/$(TOP)_ff.lib
 HANDOFF_INPUTS := $(sort $(call flow_sources,flow/handoff.tcl) $(call flow_sources,flow/handoff_view.tcl))
 HANDOFF_ENV = FRE_INPUT=$(FINAL_DB) FRE_OUTPUT=$(HANDOFF_DIR) FRE_SDC=$(SDC_FUNC) FRE_THREADS=$(THREADS)
+HANDOFF_CORNERS := ss ff
+HANDOFF_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).sdc)
+HANDOFF_SDC_CHECKED := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/run/sdc_$(corner).checked)
+HANDOFF_SDC_CASES := tests/cases/handoff_sdc_late_5ps.awk tests/cases/handoff_sdc_no_packet_output_max.sed
 
-handoff: $(HANDOFF_FAST_LIB)
+handoff: $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) $(HANDOFF_SDC_CHECKED)
 
 $(HANDOFF_DIR)/inputs.sha256: $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) FORCE
 	@$(STAMP) $@ $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) $(SDC_FUNC) $(HANDOFF_INPUTS) --text '$(LAYOUT_VERSION)'
 
 $(HANDOFF_LEF) $(HANDOFF_SPEF) &: $(HANDOFF_DIR)/inputs.sha256
-	@echo "hand-off: abstract, parasitics, netlist, constraints and GDS"
+	@echo "hand-off: abstract, parasitics, netlist and GDS"
 	@$(call logged,$(HANDOFF_DIR)/handoff.log, \
 	    $(HANDOFF_ENV) FRE_NETLIST=$(FINAL_NETLIST) FRE_GDS=$(FINAL_GDS) $(LAYOUT) flow/handoff.tcl)
 
@@ -248,6 +252,33 @@ $(HANDOFF_FAST_LIB): $(HANDOFF_SLOW_LIB)
 	@echo "hand-off: FF timing view"
 	@$(call logged,$(HANDOFF_DIR)/view_ff.log, $(HANDOFF_ENV) FRE_CORNER=ff $(LAYOUT) flow/handoff_view.tcl)
 	@$(call sdc_matched,$(HANDOFF_DIR)/view_ff.log)
+
+# Constraints for each corner with plain port delays, measured with the functional constraints in a session
+# that also keeps their port slacks. The check then times the hand-off netlist and parasitics with the plain
+# constraints alone, and must fail on each bad case.
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_SPEF) $(SDC_FUNC) flow/handoff_sdc.tcl
+	@echo "hand-off: $* constraints"
+	@$(call logged,$(HANDOFF_DIR)/sdc_$*.log, $(HANDOFF_ENV) FRE_CORNER=$* $(LAYOUT) flow/handoff_sdc.tcl)
+	@$(call sdc_matched,$(HANDOFF_DIR)/sdc_$*.log)
+	@grep "^$* constraints:" $(HANDOFF_DIR)/sdc_$*.log
+
+HANDOFF_SDC_CHECK = FRE_OUTPUT=$(HANDOFF_DIR) FRE_CORNER=$* FRE_THREADS=$(THREADS) $(LAYOUT) flow/handoff_sdc_check.tcl
+
+$(HANDOFF_DIR)/run/sdc_%.checked: $(HANDOFF_DIR)/$(TOP)_%.sdc flow/handoff_sdc_check.tcl $(HANDOFF_SDC_CASES)
+	@rm -f $@
+	@echo "hand-off: $* constraints check"
+	@$(call logged,$(HANDOFF_DIR)/sdc_check_$*.log, FRE_SDC=$< $(HANDOFF_SDC_CHECK))
+	@$(call sdc_matched,$(HANDOFF_DIR)/sdc_check_$*.log)
+	@grep "^$* check:" $(HANDOFF_DIR)/sdc_check_$*.log
+	@echo "$* check: every constraint matches: PASS"
+	@for case in $(HANDOFF_SDC_CASES); do \
+	    bad=$(HANDOFF_DIR)/run/$$(basename $${case%.*})_$*; \
+	    if [[ $$case == *.awk ]]; then awk -f $$case $< > $$bad.sdc; else sed -f $$case $< > $$bad.sdc; fi; \
+	    echo "$* check on a bad case ($$(basename $$case)), which must fail:"; \
+	    if FRE_SDC=$$bad.sdc $(HANDOFF_SDC_CHECK) > $$bad.log 2>&1; then echo "the check passed a bad case"; exit 1; fi; \
+	    grep "FAIL" $$bad.log; \
+	done
+	@touch $@
 
 # EQUIVALENCE
 

@@ -64,6 +64,12 @@ foreach line $lines {
     if {!$in_obstruction || $keep_layer || [regexp {^\s*OBS\s*$} $line]} {
         lappend kept $line
     }
+
+    # The writer declares no symmetry, which allows R0 alone. The pins stay on
+    # the tracks when mirrored about the y axis, but not about the x axis.
+    if {[regexp {^\s*CLASS BLOCK\s*;} $line]} {
+        lappend kept "  SYMMETRY Y ;"
+    }
 }
 set channel [open $output_dir/$top_module.lef w]
 puts -nonewline $channel [join $kept \n]
@@ -116,6 +122,9 @@ if {[dict size $lef_layers] != $port_count} {
 if {[lsort $obstructed] ne [lsort $obstruction_layers]} {
     lappend faults "obstructions on [lsort $obstructed], expected [lsort $obstruction_layers]"
 }
+if {[llength [lsearch -all -regexp $kept {^\s*SYMMETRY Y ;}]] != 1} {
+    lappend faults "the abstract does not declare SYMMETRY Y once"
+}
 foreach net_name [list $power_net $ground_net] {
     if {[lsort -unique [dict get $lef_layers $net_name]] ne {M8 M9}} {
         lappend faults "$net_name is not on M8 and M9"
@@ -129,4 +138,8 @@ puts "abstract: $port_count ports with their layers, obstructions on [join $obst
 # HAND-OFF COPIES
 file copy -force $::env(FRE_NETLIST) $output_dir/$top_module.v
 file copy -force $::env(FRE_GDS) $output_dir/$top_module.gds
-file copy -force $::env(FRE_SDC) $output_dir/$top_module.sdc
+
+# The constraints are written for each corner by handoff_sdc.tcl. A copy of
+# the functional constraints would source the sign-off installation, so an
+# older one is removed.
+file delete -force $output_dir/$top_module.sdc
