@@ -26,6 +26,10 @@ describes, and failed there:
 - R15: the frozen RTL, which enforces a common closing order;
   ``+test=order`` reports the order error on opposite closing orders.
 
+R16 and R17 come from a reading of the signed-off layout of run r3. R16's
+window check failed on a copy of the RTL without the status push, and R17's
+change was judged by sign-off's checks on the new layout (run r4).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 29 25
@@ -198,6 +202,32 @@ describes, and failed there:
      - ``+test=order`` (opposite closing orders complete, the real deadlock
        sets the error and a core reset recovers), and an assertion that the
        other runs never set the error
+   * - R16
+     - A node leaves a core reset alone with the configuration written and
+       waits for both ``prN_ready``. The specification did not say how long
+       that takes, so a user could not tell a slow push from a hang, and the
+       configuration side's copy of the core reset status stuck at 1 went
+       unnoticed by every test.
+     - minor
+     - The specification now gives the window: from three ``clk`` cycles
+       after ``rst_n`` rises to four ``cfg_clk`` and nine ``clk`` cycles
+       after it falls, or five ``clk`` cycles after it rises if later. The
+       stuck status still survives, because the push on STATUS bit 0 always
+       comes first and the ports reopen at the same time with it.
+     - ``+test=core_reset`` and ``+test=short_reset`` (every release checked
+       against the window)
+   * - R17
+     - The block's static drop was 2.57% of the supply with its M9 pins as
+       ideal sources, which left the node's grid 0.43% (3 mV) of the 3%
+       limit for its path to those pins. The drop was spread over M9 to M5,
+       with M8 and M9 straps at a 21.6 um pitch for each net.
+     - major
+     - The M8 and M9 straps are at a 10.8 um pitch for each net, still
+       nothing but supply, which lowers the block's drop to 1.84% (12.9 mV)
+       and leaves the node's grid 1.16%. VSS and VDD now alternate every
+       5.4 um, so one top grid also serves mirrored copies.
+     - sign-off's ir, grid, drc, lvs and timing checks on run r4; ``make
+       trial``
 
 The following were checked and found sound: the negation of -2^23 with a
 negate bit and carry-in, the three-cycle forwarding depth, first-touch zero, a

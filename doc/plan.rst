@@ -285,6 +285,50 @@ clock tree, the port buffers and about 7,900 hold buffers add about 9% to the
 placed cells. The core was therefore sized for about 9,000 um2 of routed cells
 with the SRAMs at 56%.
 
+The tile column is centred in the core, 38.6 um wide from x = 40.608 um,
+with the SRAMs from y = 21.6 to 158.88 um. The standard-cell area of the
+routed design in each band of the core is below (``make measure`` on the
+final DEF of run r4, taps aside, density over the rows that the SRAM
+keep-outs leave).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Band
+     - Width x height (um)
+     - Cells (um2)
+     - Density of the rows
+   * - west, pair ports
+     - 38.448 x 172.8
+     - 4,115.0
+     - 63.4%
+   * - four tile channels
+     - 21.88 x 33.6 each
+     - 507 to 520 each
+     - 76.6% to 78.5%
+   * - east, packet port
+     - 38.728 x 172.8
+     - 2,123.4
+     - 32.5%
+   * - south, under the column
+     - 38.6 x 19.44
+     - 288.1
+     - 39.5%
+   * - north, over the column
+     - 38.6 x 16.08
+     - 292.6
+     - 49.0%
+
+The centred column does not suit these areas. The west band holds the skid
+buffers, steering and queues and is twice as dense as the east band, which
+holds little beyond the compactor and output FIFO. With each band keeping its
+cells, a column whose west edge is at x = 52.704 um (11.956 um east of
+centre, on the 0.432 um grid) would give both bands about 48.5%. This
+ignores the pull of the pins on each edge and the routing across the
+channels, so it is a starting point for area recovery rather than a
+result.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -468,6 +512,56 @@ gives 41,129 cells and 11,838 flops in 6,778 um2, 0.165 um2 a cell on
 average, and 45,905 cells after the scan swap, placement repair and tie
 cells (run p5).
 
+The routed design has 55,090 placed cells, taps and fill aside (run r4).
+They break down as below, counted by instance name and cell in the final
+netlist with ``make measure``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Group
+     - Cells
+     - Share of placed cells
+   * - flops (SDFH after the scan swap)
+     - 11,837
+     - 21.5%
+   * - inverters on a flop's QN output
+     - 1,966
+     - 3.6%
+   * - hold buffers
+     - 7,388
+     - 13.4%
+   * - buffers of setup and slew repair
+     - 4,007
+     - 7.3%
+   * - clock tree buffers
+     - 905
+     - 1.6%
+   * - port buffers
+     - 508
+     - 0.9%
+   * - tie cells
+     - 642
+     - 1.2%
+   * - clock gates
+     - 118
+     - 0.2%
+   * - other logic
+     - 27,719
+     - 50.3%
+
+Synthesis keeps each register's polarity, but the QN output of only 1,741 of
+the 11,837 flops drives an inverter. Synthesis folds the polarity into the
+next gate for the others (an OA or AO gate with an inverted input, for
+example). The hold buffers are mostly on scan paths from one flop's QN to the
+next flop's SI. Of the 7,388, 6,342 lie on such paths, and only 412 of the
+5,853 buffered scan pairs would miss hold after extraction without buffers
+and without the 15 ps hold margin of the repair. The margin, the skew that
+the 5% derate adds on the unshared clock branches (13 ps median for a
+buffered pair) and the 8 ps uncertainty account for the rest. Each fix is a
+whole buffer of 14 to 16 ps where about 7 ps was short (run r4).
+
 We give the accumulate loop the allocation below at SS with 5% OCV, and keep
 the other half of the period for wire in the channel.
 
@@ -516,6 +610,13 @@ sign-off does not read. In run p5 the loop arrives at 540 ps and ends at
 Static IR drop stays within 3% of each rail at the signed-off workload, with
 1.5 mW for each SRAM (estimate, typical view). SLVT cells are at most 32% of
 all cells, and LVT is unrestricted.
+
+The block's own drop, with its M9 pins as ideal sources, is 1.84% (12.9 mV)
+on VDD and 1.62% on VSS (run r4), after the M8 and M9 straps went to a
+10.8 um pitch for each net. The drops of the block and of the node's grid
+add, so the node's grid has 1.16% (8.1 mV) of the supply for its path to the
+block's pins. Most of what is left lies in the M5 and M6 straps over the
+register files.
 
 Queue depth. A queue model with random banks, whole-pair admission and
 alternating priority gives these sustained figures without flushes.

@@ -102,3 +102,13 @@ design, from the LEF sizes.
      - 0 (router); 0 (DRC deck)
      - 8,917 cells, 2,247 SRAMs (56.4%)
      - ``r3_order_change.rst``
+   * - r4
+     - supply grid change; sign-off's layout, timing and drop checks
+     - 16
+     - +38.1 (sign-off, func SS)
+     - 0
+     - +12.3 (sign-off, func FF)
+     - 16 edges over the derated capacity after repair, none short of tracks
+     - 0 (router); 0 (DRC deck)
+     - 8,907 cells, 2,247 SRAMs (56.4%)
+     - ``r4_supply_grid.rst``
