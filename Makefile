@@ -280,6 +280,40 @@ $(HANDOFF_DIR)/run/sdc_%.checked: $(HANDOFF_DIR)/$(TOP)_%.sdc flow/handoff_sdc_c
 	done
 	@touch $@
 
+# TRIAL PLACEMENT
+
+# Four copies of the abstract on a trial floor, two of them mirrored, with a top grid on their supply pins and
+# every signal pin routed to a top pin. It reads the kit and copies of the hand-off views alone. The bad case
+# moves one copy off the tracks and another off the supply strap period, and the trial must fail on it.
+TRIAL_DIR := build/trial
+TRIAL_VIEWS := $(addprefix $(TRIAL_DIR)/views/,$(notdir $(HANDOFF_LEF) $(HANDOFF_SLOW_LIB) $(HANDOFF_FAST_LIB)))
+TRIAL_ENV = FRE_TRIAL_VIEWS=$(TRIAL_DIR)/views FRE_THREADS=$(THREADS)
+TRIAL_CASE := tests/cases/trial_off_grid.tcl
+
+.PHONY: trial
+
+$(TRIAL_DIR)/views/%: $(HANDOFF_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+trial: $(TRIAL_VIEWS) flow/trial.tcl flow/trial_settings.tcl $(TRIAL_CASE)
+	@echo "trial placement of the abstract"
+	@rm -f $(TRIAL_DIR)/trial.def $(TRIAL_DIR)/trial.png
+	@status=0; start=$$(date +%s); \
+	$(TRIAL_ENV) FRE_OUTPUT=$(TRIAL_DIR) $(LAYOUT) flow/trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 || status=1; \
+	echo "trial.log: $$(( $$(date +%s) - start )) s"; \
+	grep -E "^trial: (PASS|FAIL)" $(TRIAL_DIR)/trial.log || { tail -n 20 $(TRIAL_DIR)/trial.log; status=1; }; \
+	if [ -f $(TRIAL_DIR)/trial.def ]; then \
+	    QT_QPA_PLATFORM=offscreen $(TRIAL_ENV) FRE_INPUT=$(TRIAL_DIR)/trial.def FRE_IMAGE=$(TRIAL_DIR)/trial.png \
+	    openroad -no_init -no_splash -exit flow/trial.tcl > $(TRIAL_DIR)/picture.log 2>&1 || status=1; \
+	fi; \
+	echo "trial on a bad case (copies off the grid), which must fail:"; \
+	if $(TRIAL_ENV) FRE_OUTPUT=$(TRIAL_DIR)/off_grid FRE_TRIAL_CASE=$(TRIAL_CASE) $(LAYOUT) flow/trial.tcl \
+	    > $(TRIAL_DIR)/off_grid.log 2>&1; then echo "the trial passed a bad case"; status=1; fi; \
+	grep -E "^trial: FAIL" $(TRIAL_DIR)/off_grid.log; \
+	grep -q "^trial: FAIL origins on the grid" $(TRIAL_DIR)/off_grid.log || status=1; \
+	exit $$status
+
 # EQUIVALENCE
 
 # The last netlist of the flow, placed with its scan chains, against the RTL.
@@ -361,13 +395,17 @@ measure:
 	    > $(MEASURE_DIR)/no_srams.log 2>&1; then echo "the measurement passed a bad case"; exit 1; fi; \
 	    rm -f $(MEASURE_DIR)/no_srams.def; grep "FAIL" $(MEASURE_DIR)/no_srams.log
 
-# The whole sign-off of the routed design, then the project's own checks on the final netlist and database.
+# The whole sign-off of the routed design, then the project's own checks on the final netlist and database, the
+# trial placement of the abstract and the layout measurements.
 SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_JOBS := $(THREADS)
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) $(HANDOFF_SDC_CHECKED)
 	@status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(TOP).log || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(TOP).log || status=1; \
 	$(MAKE) --no-print-directory own OWN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory trial || status=1; \
+	$(MAKE) --no-print-directory measure || status=1; \
 	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FINAL_DEF) $(SLICES_DIR)/slices.txt || status=1; \
 	$(CELL_REPORT) --max-slvt-pct $(SLVT_MAX_PCT) $(FINAL_NETLIST) > /dev/null || status=1; \
 	exit $$status
@@ -378,10 +416,12 @@ picture: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen FRE_INPUT=$(PLACE_DEF) FRE_IMAGE=$(PLACE_DIR)/$(TOP)_place.png \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
-# The picture in doc/figures is generated here from the final design, at 0.25 um a pixel.
-figures: $(FINAL_DEF)
+# The pictures in doc/figures are generated here from the final design, at 0.25 um a pixel, and by the
+# trial placement.
+figures: $(FINAL_DEF) trial
 	QT_QPA_PLATFORM=offscreen FRE_INPUT=$(FINAL_DEF) FRE_IMAGE=doc/figures/$(TOP)_final.png FRE_IMAGE_RESOLUTION=0.25 FRE_IMAGE_WIRES=1 \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/figures.log 2>&1
+	cp $(TRIAL_DIR)/trial.png doc/figures/$(TOP)_trial.png
 
 clean:
 	rm -rf $(BUILD) build/signoff
