@@ -4,7 +4,8 @@ Kniphofia-FRE integration notes
 The FRE is delivered as one hard macro, ``fre``, which the node places four
 times. These notes give what the node's top level needs to place, connect,
 power and time it. The behaviour at the ports is in the interface
-specification, and the derivations behind the figures are in the plan.
+specification, and the derivations behind the figures are in the plan. The
+figures are from run r4, the layout that the release was made from.
 
 
 Views
@@ -25,22 +26,26 @@ the repository.
        cells of their own name, to be replaced by the memory views at the
        top's GDS merge
    * - ``fre.lef``
-     - abstract: outline, pins on their layers, obstructions on M1 to M7 over
-       the whole block, supply pins on the M8 and M9 straps
+     - abstract: outline, ``SYMMETRY Y``, pins on their layers, obstructions
+       on M1 to M7 over the whole block, supply pins on the M8 and M9 straps
    * - ``fre_ss.lib``, ``fre_ff.lib``
      - timing models at SS (0.63 V, 100 C) and FF, each written in a session
        with only that corner's libraries and the block's extracted parasitics
+   * - ``fre_ss.sdc``, ``fre_ff.sdc``
+     - the block's functional constraints for each corner, with every port
+       delay a plain number against its clock, for propagated clocks
    * - ``fre.v``
      - final netlist, with the scan chains
    * - ``fre.spef``
      - extracted parasitics of the final layout
-   * - ``fre.sdc``
-     - the block's functional constraints, as signed off
 
-``fre.sdc`` sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
-gives the port delays their reference at the mean clock arrival of the
-block's registers. A top that reads the SDC needs that file, or the same
-procedure of its own.
+The port budgets of the specification count from the mean clock arrival at
+the block's registers. The hand-off stage writes them out as numbers, measured
+after the clock tree at each corner, so the constraints read nothing but
+themselves. A fresh session that reads only the hand-off netlist, parasitics,
+the kit's Liberty and one of these files finds no unconstrained endpoint or
+input, no constraint that matches nothing, and the same setup and hold slack
+at every port, within 1 ps, as the block's own constraints give.
 
 
 Placement
@@ -48,44 +53,178 @@ Placement
 
 The die is 120.096 x 177.12 um. The long edges carry the data pins: the pair
 result ports on the west edge, the packet port on the east edge. The register
-port, both clocks, both resets and the scan ports are on the south edge. Edge
-pins are on M4 and M6 (west, east) and M5 (south). Only the unmirrored
-orientation has been laid out and checked.
+port, both clocks, both resets and the scan ports are on the south edge, and
+the north edge has no pins. Edge pins are on M4 and M6 (west, east) and M5
+(south), each on the kit's routing tracks (M4 and M5 at 0.012 um plus a
+multiple of 0.048 um, M6 at 0.016 um plus a multiple of 0.064 um). The first
+row is at y = 2.16 um in orientation N.
 
-Signals route inside the block on M1 to M7 only. The top may route over the
-block on M8 and M9 only where it keeps clear of the block's own supply straps
-on those layers.
+The abstract declares ``SYMMETRY Y``, and the block may be placed in R0 or MY.
+MX and R180 are not allowed, because no mirror about a horizontal line keeps
+both the M4 and the M6 pins on their tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Orientation
+     - Origin x (um)
+     - Origin y (um)
+   * - R0
+     - a multiple of 10.8
+     - a multiple of 8.64
+   * - MY
+     - 0.216 plus a multiple of 10.8
+     - a multiple of 8.64
+
+The pins stay on the tracks and the rows in step on a finer grid (R0 x a
+multiple of 0.432 um, MY x at 0.216 um plus a multiple of 0.432 um, y a
+multiple of 8.64 um, the common multiple of the M4 and M6 pitches and a row
+pair). The coarser x grid of the table also puts the supply straps of every
+copy on one top grid, as the next section shows. A y origin that is a
+multiple of 43.2 um does the same for the M8 straps.
+
+Signals route inside the block on M1 to M7 only, and the block obstructs M1
+to M7 over its whole outline, so every pin is reached from outside the edge.
+We keep at least 10 um between two facing pin edges and 8.64 um below the
+south edge. In the trial placement, 516 nets between two packet edges routed
+clean at 8.4 um and overflowed at 5.4 um.
+
+The trial placement (``make trial``, run r4) read only the kit and the
+hand-off LEF and Liberty, placed two copies in R0 and two in MY on this grid
+with one top M8 and M9 grid over the whole floor, and routed all 2,216 signal
+pins of the four copies to top pins with no router violation.
 
 
 Power
 -----
 
-VDD and VSS are pins on the block's M9 straps, which run over an M8 and M7
-mesh down to the rails. The top feeds them from its own grid on M9. With the
-supply pins as ideal sources, the block's own static drop is 2.57% (18 mV)
-on the signed-off workload (85.0 mW, 1.5 mW for each register file, run r3).
-The 3% limit covers the block and the top together, since their drops add, so
-the top's grid has about 0.4% of the supply left for its path to the block's
-pins unless the limit is shared out otherwise. Power and drop rest on the
-register file's typical-only model and are estimates.
+VDD and VSS are pins on the block's M8 and M9 straps, which run over an M7,
+M6 and M5 mesh down to the rails. The straps are 1.6 um wide and 5.4 um
+apart, VSS and VDD in turn, in block coordinates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
+
+   * - Layer
+     - Net
+     - Strap centres (um)
+     - Extent (um)
+   * - M9
+     - VSS
+     - x = 6.156 + 10.8k, k = 0 to 10
+     - y = 2.151 to 174.969
+   * - M9
+     - VDD
+     - x = 11.556 + 10.8k, k = 0 to 9
+     - y = 2.151 to 174.969
+   * - M8
+     - VSS
+     - y = 6.156 + 10.8k, k = 0 to 15
+     - x = 2.888 to 114.956
+   * - M8
+     - VDD
+     - y = 11.556 + 10.8k, k = 0 to 15
+     - x = 3.912 to 112.456
+
+Nothing lies above M9, so the top's M9 straps can only land on the block's
+own straps. With every copy on the grid of the placement table, one top grid
+serves all four: VDD M9 straps centred at x = 0.756 + 10.8j and VSS at
+x = 6.156 + 10.8j in top coordinates, 1.6 um wide. An R0 copy at x = X then
+has its VDD straps at X + 11.556 + 10.8k and an MY copy at
+X + 0.216 has them at X + 0.756 + 10.8k, both on the top's VDD straps. The
+top's M8 straps follow the same pattern in y where they cross the blocks.
+The top places no M8 to M9 via over a block, since the block has its own.
+
+The block's static drop, with its M9 pins as ideal sources, is 1.84% (12.9 mV)
+on VDD and 1.62% on VSS on the signed-off workload (85 mW, 1.5 mW for each
+register file, run r4). The specification's 3% limit covers the block and the
+top together, since their drops add, so the node's grid has 1.16% of the
+supply (8.1 mV) for its path to the block's M9 pins. Power and drop rest on
+the register file's typical-only model and are estimates.
 
 
 Clocks, resets and timing
 -------------------------
 
 ``clk`` (1.125 GHz) and ``cfg_clk`` (250 MHz) are asynchronous to each other.
-Each has its own tree inside the block; the mean arrival at the registers is
-292 ps at SS for ``clk`` and 159 ps for ``cfg_clk`` (run r3). The node
-balances its tree to this insertion delay, and the port budgets (355 ps on the
-pair ports, 445 ps on the packet port, 2.0 ns on the register port) count from
-it.
+Each has its own tree inside the block. The node balances its tree to the
+mean insertion delay at the block's registers (run r4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - SS (ps)
+     - FF (ps)
+   * - ``clk``
+     - 294.6
+     - 158.4
+   * - ``cfg_clk``
+     - 159.7
+     - 84.9
+
+The port budgets (355 ps on the pair ports, 445 ps on the packet port, 2.0 ns
+on the register port) count from that arrival.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and may change at any time; each
 passes a two-flop synchronizer in its own domain, so each clock must run while
-its reset is low. ``scan_en`` must be held low in functional mode; in scan
-shift both clocks run at 10 ns, and the 16 chains (15 on ``clk``, one on
-``cfg_clk``) run from ``scan_in[k]`` to ``scan_out[k]``.
+its reset is low.
 
 Hold at the ports is met with the port delays of the specification at a
-minimum of 0; a top that delivers data earlier than the clock's mean arrival
+minimum of 0. A top that delivers data earlier than the clock's mean arrival
 must check hold at the block's inputs against the FF model.
+
+
+Scan
+----
+
+``scan_en`` must be held low in functional mode. In scan shift it is high and
+both clocks run at 10 ns (100 MHz). The 16 chains run from ``scan_in[k]`` to
+``scan_out[k]``, and every chain inverts, since the scan flops have only a QN
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Chains
+     - Flops each
+     - Clock
+   * - 0 to 8, 10 to 14
+     - 770
+     - ``clk``
+   * - 9
+     - 756
+     - ``clk``
+   * - 15
+     - 299
+     - ``cfg_clk``
+
+A full load takes 770 shift cycles. The tester must meet the shift mode's
+port budgets of the specification, 2.0 ns for ``scan_in`` setup and for
+``scan_out`` valid, counted from the mean clock arrival above, with 0 hold.
+Shift setup has 7.3 ns of slack at SS on the chains inside the block (run r4).
+
+
+Register files
+--------------
+
+The eight ``fakeregfile_128x64`` instances are empty cells of that name in
+``fre.gds``, and the top's merge must supply their layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Instance
+     - Orientation
+     - Role
+   * - ``u_bank0.u_sram_low.u_macro`` to ``u_bank3.u_sram_low.u_macro``
+     - MY
+     - each bank's x and y force sums
+   * - ``u_bank0.u_sram_high.u_macro`` to ``u_bank3.u_sram_high.u_macro``
+     - R0
+     - each bank's z force sums

@@ -43,12 +43,12 @@ rest on the register file's typical-only view and are estimates.
 | Commit bound | at most 8 cycles, uncontended | committed at E7; the RTL assertions hold in every run | bench |
 | Utilization | 56% in a rectangle of about 3:2 | 56.4% routed; die 120.096 x 177.12 um, core 115.776 x 172.8 um (1.49 to 1) | r3 |
 | SLVT share | at most 32% of cells | 2.2% of the final netlist | r3 |
-| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 2.57% (18 mV) on the workload, 85.0 mW | r3 |
+| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.84% (12.9 mV) on the workload, 85.0 mW, after the M8 and M9 pitch was halved | r4 |
 | Sliced registers | at their scripted sites in the routed database | 1,536 of 1,536 | r3, floorplan check |
 | DRC, LVS, routing | clean | no DRC marker beyond a stock block's, LVS passes, 0 router violations | r3 |
 | Equivalence, crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 260 crossings in 3 schemes | r3 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% and 100% | r3 |
-| Cells | about 50,000 placed | 41,474 synthesized, 55,128 placed at the routed database | r3 |
+| Cells | at most 100,000; about 50,000 placed estimated | 41,474 synthesized, 55,128 placed at the routed database, at `QUEUE_DEPTH` 16, the top of the accepted range | r3 |
 
 The runs are listed in `runs/runs.rst`, with a record of each one that decided
 something; `runs/signoff.csv` holds the main figures for sign-off's record
@@ -104,9 +104,6 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   1.0 and 2.0 ns its own phase check fails. It passes at the specified
   0.88889 ns.
 - The hand-off timing models use one extraction for both corners, since the
-  platform's extraction rules hold a single RC model, and the abstract's pin
-  access from a top-level router has not been tried.
-- Only the unmirrored orientation of the block has been laid out.
-- The specification's locked size is 100,000 cells, against the 50,000
-  placed cells that the requirements estimate; the design is sized to the
-  estimate.
+  platform's extraction rules hold a single RC model.
+- The trial placement (`make trial`) places and routes the abstract in R0
+  and MY at a top, but no top has been timed with the hand-off views.
