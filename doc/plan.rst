@@ -726,7 +726,7 @@ What is measured where
      - 1.809 (depth 16)
    * - commit bound, full-box flush, the cases where requests meet
      - testbench assertions and directed runs
-     - all twelve runs pass (run r3)
+     - all twelve runs pass (runs r3 and r5)
    * - cells, flops, SLVT share, ``QUEUE_DEPTH``
      - synthesis
      - 41,129 cells, 11,838 flops, 5.9% SLVT, depth 16
@@ -740,4 +740,6 @@ What is measured where
      - sign-off
      - run r1: setup +22.5 ps, hold +11.9 ps, IR drop 2.57%, DRC and LVS clean;
        run r3, after the closing-order change: setup +40.5 ps, hold +12.0 ps,
-       IR drop 2.57%, DRC and LVS clean
+       IR drop 2.57%, DRC and LVS clean; run r5, the release, after the
+       supply grid change: setup +38.1 ps, hold +12.3 ps, IR drop 1.84%,
+       DRC and LVS clean

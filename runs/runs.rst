@@ -112,3 +112,13 @@ design, from the LEF sizes.
      - 0 (router); 0 (DRC deck)
      - 8,907 cells, 2,247 SRAMs (56.4%)
      - ``r4_supply_grid.rst``
+   * - r5
+     - release 1.0: whole sign-off, SIGNOFF PASS with lock compared, then ``--release``
+     - 16
+     - +38.1 (sign-off, func SS)
+     - 0
+     - +12.3 (sign-off, func FF)
+     - as r4
+     - 0 (router); 0 (DRC deck)
+     - 8,907 cells, 2,247 SRAMs (56.4%)
+     - ``r5_release.rst``

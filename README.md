@@ -9,22 +9,25 @@ packet port while the other box goes on accumulating. A register port on its
 own 250 MHz clock holds destination IDs, box sizes, tile counts and counters.
 The node places four copies of the macro.
 
-![Routed fre, run r3](doc/figures/fre_final.png)
+![Routed fre, run r5](doc/figures/fre_final.png)
 
-The picture is the routed design of run r3 with its signal and clock wires
+The picture is the routed design of run r5 with its signal and clock wires
 (supply nets and cells hidden), drawn by `make figures`: the four bank tiles
 stand in the centre column, each a mirrored low SRAM and a high SRAM with the
 bit-sliced RD, SUM, FWD1 and FWD2 registers in the channel between them; the
 pair-result pins are on the west edge, the packet pins on the east edge.
 
-**Signed off.** The RTL was frozen at commit 641563d and changed once after
-that, when the common closing order of the two ports was dropped (design
-review R15). Run r3, `make signoff` from a clean checkout of commit 473806c,
-rebuilt the design from synthesis to GDS and ended in `SIGNOFF PASS fre: 28
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. The
-clone had no copy of the locked limits beside it, and the lock check passed
-in the same clone once they were. The project's own checks passed on the
-final netlist and database (excerpts in `runs/r3_order_change.rst`).
+**Signed off, release 1.0.** The RTL was frozen at commit 641563d and changed
+once after that, when the common closing order of the two ports was dropped
+(design review R15). Release 1.0 is commit f6057eb, tagged `v1.0`. Run r5,
+`make signoff` in a fresh clone of that commit with an empty build folder
+and the locked limits beside it, rebuilt the design from synthesis to GDS and
+ended in `SIGNOFF PASS fre: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, with lock compared. `signoff run --release` then
+passed on the same build, and the project's own checks, the trial placement
+of the abstract and the layout measurements passed (excerpts in
+`runs/r5_release.rst`). What 1.0 holds is in `doc/release_notes.rst`, and
+the hand-off views are described in `doc/integration.rst`.
 
 ## Targets and results
 
@@ -33,22 +36,23 @@ rest on the register file's typical-only view and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +40.5 ps at SS, +159.3 at TT, +220.2 at FF | r3 |
-| Configuration clock | 250 MHz, asynchronous | met (the setup slack above is the worst of both clocks) | r3 |
-| Scan shift | 100 MHz, 16 chains | shift setup +7,338 ps at SS; all 16 chains shift in simulation | r3 |
-| Hold at SS and FF | 8 ps uncertainty | +12.0 ps at FF, +20.1 ps at SS | r3 |
-| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | sdc, constrained and clocks checks pass; port skew 11.9 ps | r3 |
-| Sustained throughput | at least 1.6 pairs per cycle | 1.809 at QUEUE_DEPTH 16 (workload run) | r3, s3 |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +38.1 ps at SS, +160.8 at TT, +220.7 at FF | r5 |
+| Configuration clock | 250 MHz, asynchronous | met (the setup slack above is the worst of both clocks) | r5 |
+| Scan shift | 100 MHz, 16 chains | shift setup +7,337 ps at SS; all 16 chains shift in simulation | r5 |
+| Hold at SS and FF | 8 ps uncertainty | +12.3 ps at FF, +25.4 ps at SS | r5 |
+| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | sdc, constrained and clocks checks pass; port skew 11.9 ps | r5 |
+| Sustained throughput | at least 1.6 pairs per cycle | 1.809 at QUEUE_DEPTH 16 (workload run) | r5, s3 |
 | Full-box flush | 128 cycles plus latency | 128 flits on consecutive cycles, the first 15 to 16 cycles after the closing pair | bench `fullflush` |
 | Commit bound | at most 8 cycles, uncontended | committed at E7; the RTL assertions hold in every run | bench |
-| Utilization | 56% in a rectangle of about 3:2 | 56.4% routed; die 120.096 x 177.12 um, core 115.776 x 172.8 um (1.49 to 1) | r3 |
-| SLVT share | at most 32% of cells | 2.2% of the final netlist | r3 |
-| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.84% (12.9 mV) on the workload, 85.0 mW, after the M8 and M9 pitch was halved | r4 |
-| Sliced registers | at their scripted sites in the routed database | 1,536 of 1,536 | r3, floorplan check |
-| DRC, LVS, routing | clean | no DRC marker beyond a stock block's, LVS passes, 0 router violations | r3 |
-| Equivalence, crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 260 crossings in 3 schemes | r3 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% and 100% | r3 |
-| Cells | at most 100,000; about 50,000 placed estimated | 41,474 synthesized, 55,128 placed at the routed database, at `QUEUE_DEPTH` 16, the top of the accepted range | r3 |
+| Utilization | 56% in a rectangle of about 3:2 | 56.4% routed; die 120.096 x 177.12 um (21,271 um2), core 115.776 x 172.8 um (1.49 to 1) | r5 |
+| SLVT share | at most 32% of cells | 2.1% of the final netlist | r5 |
+| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.84% (12.9 mV) on the workload, 85.0 mW | r5 |
+| Sliced registers | at their scripted sites in the routed database | 1,536 of 1,536 | r5, floorplan check |
+| DRC, LVS, routing | clean | no DRC marker beyond a stock block's, LVS passes, 0 router violations | r5 |
+| Equivalence, crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 260 crossings in 3 schemes | r5 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% and 100% | r5 |
+| Cells | at most 100,000; about 50,000 placed estimated | 41,474 synthesized, 55,090 placed at the routed database, at `QUEUE_DEPTH` 16, the top of the accepted range | r5 |
+| Hand-off | views that a top can place four times | trial placement of two R0 and two MY copies routes all 2,216 pins with no violation; stand-alone constraints match the block's port slacks within 1 ps | r5 |
 
 The runs are listed in `runs/runs.rst`, with a record of each one that decided
 something; `runs/signoff.csv` holds the main figures for sign-off's record
@@ -67,9 +71,12 @@ placement or a broken supply net), the equivalence proof of the placed netlist
 against the RTL, `signoff run --early` on the placed design, and the floorplan
 and scan check (`scripts/check_floorplan.tcl`) with its bad case, which must
 fail, and the scan shift and four-state reset checks on the placed netlist.
-`make final` takes the design to GDS and `make signoff` runs the whole
-sign-off and the project's own checks on the final netlist; `make synth`,
-`make place`, `make equiv` and `make picture` run single steps. Each stage
+`make final` takes the design to GDS, `make handoff` writes the hand-off
+views and checks the stand-alone constraints, and `make signoff` runs the
+whole sign-off, the project's own checks on the final netlist, the trial
+placement of the abstract (`make trial`) and the layout measurements (`make
+measure`); `make synth`, `make place`, `make equiv` and `make picture` run
+single steps. Each stage
 reruns only when the content of its inputs changes.
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -87,23 +94,33 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `flow/` | layout stages and their settings |
 | `scripts/` | the project's own checks and build scripts |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | specification (`interface.rst`), plan (`plan.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`interface.rst`), plan (`plan.rst`), review table (`design_review.rst`), integration notes (`integration.rst`), release notes (`release_notes.rst`) |
 | `runs/` | run table and records |
 | `tools/` | everything that names a tool |
 
 ## What is open
 
-- Three of the 30 mutants in sign-off's draw survive (run r3): bank 2's
-  queue entry 8 and bank 2's low SRAM write clocked on the falling edge, and
-  the configuration side's copy of the core reset status stuck at 1. We found
-  no sequence at the ports that tells them from the design in mode `func`.
-  The reasons are in `runs/r3_order_change.rst`, and none of the three has a
-  test that catches it.
+- Three of the 30 mutants in sign-off's draw survive (runs r3 and r5), and
+  none has a test that catches it. Two are clocked on the falling edge: bank
+  2's queue entry 8, which is never read within half a cycle of its load,
+  and bank 2's low SRAM write, whose word is never read in the same cycle
+  (`runs/r3_order_change.rst`). The third is the configuration side's copy
+  of the core reset status stuck at 1. The specification now bounds when the
+  pair ports reopen after a core reset (design review R16), and the bench
+  checks that bound, but the ports reopen at the same time with this mutant,
+  because the push on STATUS bit 0 always comes first. Only a register write
+  made a few `cfg_clk` cycles after a core reset reaches the core sooner
+  with it, and the specification sets no lower bound there.
 - The `short_reset` run sweeps the reset's phase against `cfg_clk` in steps
   of the core period, so it needs a core period that does not divide 4 ns. At
   1.0 and 2.0 ns its own phase check fails. It passes at the specified
   0.88889 ns.
 - The hand-off timing models use one extraction for both corners, since the
-  platform's extraction rules hold a single RC model.
-- The trial placement (`make trial`) places and routes the abstract in R0
-  and MY at a top, but no top has been timed with the hand-off views.
+  platform's extraction rules hold a single RC model, and the register
+  file's view is typical only.
+- The trial placement places, powers and routes the abstract in R0 and MY,
+  but no top has been timed with the hand-off views, and the trial's own M8
+  and M9 grid was checked for connection and by the router, not by a rule
+  deck.
+- The hold-buffer classes of `make measure` rest on the repair's instance
+  names.
