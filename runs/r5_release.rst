@@ -135,6 +135,12 @@ strap period. It failed on the origin check, the supply check, the router
      - 58 min (four threads)
      - 36 min for ``make signoff``, 29 min for ``--release`` (eight threads)
 
+Before the release, the trial also ran with narrower channels on the
+abstract of run r3's layout, whose signal pins equal r5's. Between two
+packet edges (516 nets), a channel of 8.424 um routed clean in 3 s, one of
+6.264 um passed after repairing 279 early violations in 74 s, and one of
+5.4 um failed global routing. The integration notes ask for 10 um.
+
 The three surviving mutants are r3's. Their reasons are in the README.
 
 Not checked by this run: the DRC deck ran on 47 of the die's 234 windows,
