@@ -121,6 +121,7 @@ PLACE_DIR := $(BUILD)/place
 PLACE_DB := $(PLACE_DIR)/$(TOP)_place.odb
 PLACE_DEF := $(PLACE_DIR)/$(TOP)_place.def
 PLACE_NETLIST := $(PLACE_DIR)/$(TOP)_place.v
+PLACE_CHAINS := $(PLACE_DIR)/scan_chains.txt
 PLACE_INPUTS := $(call flow_sources,flow/place.tcl)
 
 place: $(PLACE_NETLIST)
@@ -152,7 +153,7 @@ CTS_INPUTS := $(call flow_sources,flow/cts.tcl)
 cts: $(CTS_DB)
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
-	@$(STAMP) $@ $(PLACE_DB) $(SDC_FUNC) $(CTS_INPUTS) --text '$(LAYOUT_VERSION)'
+	@$(STAMP) $@ $(PLACE_DB) $(PLACE_CHAINS) $(SDC_FUNC) $(CTS_INPUTS) --text '$(LAYOUT_VERSION)'
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	@echo "clock tree"
@@ -350,11 +351,12 @@ check: $(PLACE_DEF) $(SLICES_DB)
 	    grep -E "FAIL" $(PLACE_DIR)/check_bad_case.log | head -n 3
 
 # Scan shift through every chain at 100 MHz and the four-state reset run, on the RTL and on a netlist with scan,
-# each followed by its bad case, which must fail. OWN_NETLIST is the placed netlist in CI and the final one at
-# sign-off; the chains are those of the placement stage either way.
+# each followed by its bad case, which must fail. OWN_NETLIST is the placed netlist in CI, with the chains of
+# placement, and the final one at sign-off, with the chains as the clock tree stage reordered them.
 OWN_DIR := build/own_checks
 OWN_NETLIST := $(PLACE_NETLIST)
-SCAN_CHAINS := $(PLACE_DIR)/scan_chains.txt
+SCAN_CHAINS := $(PLACE_CHAINS)
+FINAL_CHAINS := $(CTS_DIR)/scan_chains.txt
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator '$(SIM_FOUR_STATE)' --chains $(SCAN_CHAINS)
 RESET_X = python3 scripts/reset_x.py --simulator '$(SIM_FOUR_STATE)'
 
@@ -386,7 +388,7 @@ MEASURE = python3 scripts/measure_layout.py $(addprefix --lef ,$(TECH_LEF) $(CEL
 measure:
 	@mkdir -p $(MEASURE_DIR)
 	@$(call logged,$(MEASURE_DIR)/measure_layout.log, \
-	    FRE_INPUT=$(FINAL_DB) FRE_SPEF=$(ROUTE_DIR)/$(TOP)_route.spef FRE_SDC=$(SDC_FUNC) FRE_CHAINS=$(SCAN_CHAINS) \
+	    FRE_INPUT=$(FINAL_DB) FRE_SPEF=$(ROUTE_DIR)/$(TOP)_route.spef FRE_SDC=$(SDC_FUNC) FRE_CHAINS=$(FINAL_CHAINS) \
 	    FRE_OUTPUT=$(MEASURE_DIR) FRE_THREADS=$(THREADS) $(LAYOUT) scripts/measure_layout.tcl)
 	$(MEASURE) --def $(FINAL_DEF) --out $(MEASURE_DIR)/measure.txt
 	@echo "measurement on a bad case (the final DEF without its SRAMs), which must fail:"
@@ -399,11 +401,12 @@ measure:
 # trial placement of the abstract and the layout measurements.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_JOBS := $(THREADS)
+SIGNOFF_FLAGS :=
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) $(HANDOFF_SDC_CHECKED)
 	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(TOP).log || status=1; \
-	$(MAKE) --no-print-directory own OWN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(TOP).log || status=1; \
+	$(MAKE) --no-print-directory own OWN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) || status=1; \
 	$(MAKE) --no-print-directory trial || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FINAL_DEF) $(SLICES_DIR)/slices.txt || status=1; \

@@ -51,6 +51,7 @@ foreach inst [$block getInsts] {
 # CLOCK TREES
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters
 report_cts -out_file $output_dir/reports/cts.rpt
+source $flow_dir/scan_order.tcl
 
 # Returns the instance that drives a net, or an empty string.
 proc net_driver {net} {

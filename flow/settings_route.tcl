@@ -21,7 +21,7 @@ set sram_clock_buffer_offset 1.0            ;# um from the pin edge into the cha
 # TIMING REPAIR
 set slew_margin 10                          ;# percent of each slew limit
 set setup_margin 0.0                        ;# ps
-set hold_margin 15.0                        ;# ps, for the step from estimates to extraction
+set hold_margin 9.0                         ;# ps, above the largest drop from estimate to extraction (8.3 ps in r5)
 
 # GLOBAL ROUTE
 set routing_adjustment 0.25
