@@ -21,7 +21,10 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max \
     -clock $clock_layer_min-$clock_layer_max
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# The placer's own repair passes buffer at 30% and 18% overflow, before the
+# cells have settled. They are dropped, and repair_design below buffers on the
+# final placement, which left 2,485 repair buffers in run r6 against 4,034.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 source $flow_dir/scan_stitch.tcl
 
