@@ -10,7 +10,7 @@ set core_y0 [expr {double([$core_box yMin]) / $dbu}]
 set sram_cell [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$sram_cell getWidth]) / $dbu}]
 set tile_width [expr {2 * $sram_width + $tile_channel}]
-set tile_x [expr {$macro_grid_x * round(($core_x0 + ($core_width - $tile_width) / 2) / $macro_grid_x)}]
+set tile_x [expr {$macro_grid_x * round(($core_x0 + $tile_west_share * ($core_width - $tile_width)) / $macro_grid_x)}]
 set tile_y [expr {$core_y0 + $tile_bottom}]
 
 set placed_srams 0

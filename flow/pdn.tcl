@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # supply pins. Their straps stand 5.4 um apart, VSS and VDD in turn, with
 # the first centre 6.156 um from the die's edge. A copy mirrored about the y
 # axis then lands on the same top grid as an unmirrored one, at an origin
-# 0.216 um further on the 10.8 um period, which is also the step between the
+# 2.808 um further on the 10.8 um period, which is also the step between the
 # two orientations' placement grids.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

@@ -25,21 +25,24 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set tap_cell TAPCELL_ASAP7_75t_R
 
 # FLOORPLAN
-# The outline follows the routed design at QUEUE_DEPTH 16 (run r1): about
-# 8,960 um2 of cells with the scan swap, taps, clock tree, port and hold
-# buffers. With 9,000 um2 and the eight SRAMs, 56% of a core 1.5 times as
-# high as it is wide gives 115.776 x 172.8 um.
+# The outline follows the routed design at QUEUE_DEPTH 16 with the scan
+# chains ordered by leaf clock net (run r6): about 8,465 um2 of cells with
+# the scan swap, taps, clock tree, port and hold buffers. With 8,480 um2 and
+# the eight SRAMs, 56% of a core about 1.5 times as high as it is wide gives
+# 113.184 x 168.48 um.
 set target_utilization 0.56
 set core_aspect 1.5
-set placed_cell_area 9000.0                 ;# um2
+set placed_cell_area 8480.0                 ;# um2
 set sram_area [expr {8 * 8.36 * 33.6}]
 set core_margin 2.16                        ;# 8 rows, 40 sites
 
 # Width snaps to 0.432 um (sites and M5 tracks), height to 2.16 um (rows
 # and M4 tracks), so that the SRAM grid below lines up with the core edge.
+# The height is rounded down, which keeps the utilization at the target or
+# above it.
 set core_area [expr {($placed_cell_area + $sram_area) / $target_utilization}]
 set core_width [expr {0.432 * round(sqrt($core_area / $core_aspect) / 0.432)}]
-set core_height [expr {2.16 * round($core_width * $core_aspect / 2.16)}]
+set core_height [expr {2.16 * floor($core_width * $core_aspect / 2.16)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -55,7 +58,14 @@ set macro_grid_y 2.16                       ;# rows and M4 tracks
 set tile_channel 21.88                      ;# between the two SRAMs of a tile
 set tile_pitch 34.56
 set tile_stack_height [expr {($bank_count - 1) * $tile_pitch + 33.6}]
-set tile_bottom [expr {$macro_grid_y * ceil(($core_height - $tile_stack_height) / 2 / $macro_grid_y)}]
+# The west band holds the pair inputs and admission, which draw about twice
+# the cells of the packet side (rows 63% full west of a centred column
+# and 33% east of it, run r4). The column stands east of centre, and the
+# stack near the north edge, which has no pins, so that the free rows lie
+# where the logic is.
+set tile_west_share 0.8
+set tile_south_share 0.9
+set tile_bottom [expr {$macro_grid_y * round($tile_south_share * ($core_height - $tile_stack_height) / $macro_grid_y)}]
 set macro_halo 1.08
 
 # PINS

@@ -8,13 +8,13 @@ set trial_liberty $trial_views_dir/fre_ss.lib
 # PLACEMENT GRID
 # The block's M8 and M9 supply straps repeat every 10.8 um, which is also a
 # whole number of sites and M5 tracks, so R0 origins lie on multiples of
-# 10.8 um. The M5 tracks start 0.012 um in and the block is 2502 M5 pitches
-# wide, so MY origins lie 0.216 um off, which puts the mirrored straps on the
-# same top grid. In y, 43.2 um is the least common step of the strap period
-# and of the 8.64 um row pairs and M4 and M6 tracks.
+# 10.8 um. The M5 tracks start 0.012 um in and the block is 2448 M5 pitches
+# (117.504 um) wide, so MY origins lie 2.808 um off, which puts the mirrored
+# straps on the same top grid. In y, 43.2 um is the least common step of the
+# strap period and of the 8.64 um row pairs and M4 and M6 tracks.
 set trial_grid_x 10.8
 set trial_grid_y 43.2
-set trial_grid_offset_x {R0 0.0 MY 0.216}
+set trial_grid_offset_x {R0 0.0 MY 2.808}
 set trial_block_row_origin $core_margin     ;# first row of the block, orientation N
 
 # FLOOR
