@@ -397,12 +397,73 @@ def polarity(path, sizes):
     return flops, len(found), count, area
 
 
+# PLACED CELLS BY GROUP
+
+REPAIR_BUFFER = re.compile(r"^(load_slew|rebuffer|split|wire|max_\w*?)\d+$")
+GROUPS = [
+    ("flops", lambda master, name: FLOP.match(master)),
+    ("hold buffers", lambda master, name: re.match(r"^hold\d+$", name)),
+    ("clock tree buffers", lambda master, name: "clkbuf" in name or name.endswith("_clock_buffer")),
+    ("port buffers", lambda master, name: re.match(r"^(input|output)\d+$", name)),
+    ("tie cells", lambda master, name: master.startswith("TIE")),
+    ("clock gates", lambda master, name: master.startswith("ICG")),
+    ("logic remapped by setup repair", lambda master, name: re.match(r"^remap\d+$", name)),
+]
+
+
+def cell_groups(path, sizes, scan_enable, expected):
+    instances = read_netlist(path)
+    drivers = {}
+    flop_outputs = set()
+    for master, name, pins in instances:
+        if FLOP.match(master) and pins.get("QN"):
+            flop_outputs.add(pins["QN"])
+        for pin in ("Y", "QN", "Q", "H", "L", "GCLK"):
+            if pins.get(pin):
+                drivers[pins[pin]] = (master, name, pins)
+
+    # Follows a repair buffer's input up through other repair buffers and the port buffer.
+    def root(pins):
+        net = pins.get("A")
+        for _ in range(256):
+            driver = drivers.get(net)
+            if driver is None or not (REPAIR_BUFFER.match(driver[1]) or re.match(r"^input\d+$", driver[1])):
+                return net
+            net = driver[2].get("A")
+        return net
+
+    counts = Counter()
+    areas = Counter()
+    for master, name, pins in instances:
+        if master == SRAM_MASTER or FILL.match(master) or TAP.match(master):
+            continue
+        require(master in sizes, f"{path}: no LEF size for {master}")
+        group = next((label for label, test in GROUPS if test(master, name)), None)
+        if group is None and REPAIR_BUFFER.match(name.lstrip("\\")):
+            kind = REPAIR_BUFFER.match(name.lstrip("\\")).group(1)
+            group = f"repair buffers ({kind}) on the scan enable" if root(pins) == scan_enable \
+                else f"repair buffers ({kind})"
+        if group is None and master.startswith("INV") and pins.get("A") in flop_outputs:
+            group = "inverters on a flop's QN"
+        group = group or "other logic"
+        counts[group] += 1
+        areas[group] += sizes[master][0] * sizes[master][1]
+    total = sum(counts.values())
+    require(total == expected, f"{path}: {total} cells in the groups, {expected} placed in the database")
+    lines = [f"{'group':48s} {'cells':>7s} {'share':>7s} {'area um2':>9s}"]
+    for group, count in counts.most_common():
+        lines.append(f"{group:48s} {count:7d} {100.0 * count / total:6.1f}% {areas[group]:9.1f}")
+    lines.append(f"{'total':48s} {total:7d} {100.0:6.1f}% {sum(areas.values()):9.1f}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--timing", required=True, help="folder of the layout tool's measurements")
     parser.add_argument("--netlist", action="append", default=[], help="netlists for the polarity count")
+    parser.add_argument("--scan-enable", default="scan_en", help="port whose repair buffers are counted apart")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -424,6 +485,12 @@ def main():
             flops, driving, count, area = polarity(path, sizes)
             require(flops > 0 and count > 0, f"{path}: {flops} flops, {count} polarity inverters")
             out.append(f"{path}: {count} inverters on the QN of {driving} of {flops} flops, {area:.1f} um2")
+
+        out.append("")
+        out.append("PLACED CELLS BY GROUP")
+        require(args.netlist, "no netlist for the cell groups")
+        out.append(f"netlist: {args.netlist[0]}, taps, fill and SRAMs aside")
+        out.extend(cell_groups(args.netlist[0], sizes, args.scan_enable, int(figures["logic_cells"])))
 
         out.append("")
         out.append("FLOORPLAN OCCUPANCY")
