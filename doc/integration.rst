@@ -5,7 +5,7 @@ The FRE is delivered as one hard macro, ``fre``, which the node places four
 times. These notes give what the node's top level needs to place, connect,
 power and time it. The behaviour at the ports is in the interface
 specification, and the derivations behind the figures are in the plan. The
-figures are from run r4, the layout that the release was made from.
+figures are from run r6, the layout of release 1.1.
 
 
 Views
@@ -51,7 +51,7 @@ at every port, within 1 ps, as the block's own constraints give.
 Placement
 ---------
 
-The die is 120.096 x 177.12 um. The long edges carry the data pins: the pair
+The die is 117.504 x 172.8 um. The long edges carry the data pins: the pair
 result ports on the west edge, the packet port on the east edge. The register
 port, both clocks, both resets and the scan ports are on the south edge, and
 the north edge has no pins. Edge pins are on M4 and M6 (west, east) and M5
@@ -74,7 +74,7 @@ both the M4 and the M6 pins on their tracks.
      - a multiple of 10.8
      - a multiple of 8.64
    * - MY
-     - 0.216 plus a multiple of 10.8
+     - 2.808 plus a multiple of 10.8
      - a multiple of 8.64
 
 The pins stay on the tracks and the rows in step on a finer grid (R0 x a
@@ -88,11 +88,11 @@ Signals route inside the block on M1 to M7 only, and the block obstructs M1
 to M7 over its whole outline, so every pin is reached from outside the edge.
 We keep at least 10 um between two facing pin edges and 8.64 um below the
 south edge. In trial placements with narrower channels, made on the
-abstract of run r3's layout (whose signal pins are those of the release),
-the 516 nets between two packet edges routed clean at 8.4 um, needed repair
+abstract of run r3's layout, whose long edges were 2.4% longer than
+release 1.1's and carried the same pins in the same order, the 516 nets between two packet edges routed clean at 8.4 um, needed repair
 of 279 early violations at 6.3 um, and overflowed global routing at 5.4 um.
 
-The trial placement (``make trial``, run r4) read only the kit and the
+The trial placement (``make trial``, run r6) read only the kit and the
 hand-off LEF and Liberty, placed two copies in R0 and two in MY on this grid
 with one top M8 and M9 grid over the whole floor, and routed all 2,216 signal
 pins of the four copies to top pins with no router violation.
@@ -116,18 +116,18 @@ apart, VSS and VDD in turn, in block coordinates:
    * - M9
      - VSS
      - x = 6.156 + 10.8k, k = 0 to 10
-     - y = 2.151 to 174.969
+     - y = 2.151 to 170.649
    * - M9
      - VDD
      - x = 11.556 + 10.8k, k = 0 to 9
-     - y = 2.151 to 174.969
+     - y = 2.151 to 170.649
    * - M8
      - VSS
      - y = 6.156 + 10.8k, k = 0 to 15
      - x = 2.888 to 114.956
    * - M8
      - VDD
-     - y = 11.556 + 10.8k, k = 0 to 15
+     - y = 11.556 + 10.8k, k = 0 to 14
      - x = 3.912 to 112.456
 
 Nothing lies above M9, so the top's M9 straps can only land on the block's
@@ -135,15 +135,15 @@ own straps. With every copy on the grid of the placement table, one top grid
 serves all four: VDD M9 straps centred at x = 0.756 + 10.8j and VSS at
 x = 6.156 + 10.8j in top coordinates, 1.6 um wide. An R0 copy at x = X then
 has its VDD straps at X + 11.556 + 10.8k and an MY copy at
-X + 0.216 has them at X + 0.756 + 10.8k, both on the top's VDD straps. The
+X + 2.808 has them at X + 0.756 + 10.8k, both on the top's VDD straps. The
 top's M8 straps follow the same pattern in y where they cross the blocks.
 The top places no M8 to M9 via over a block, since the block has its own.
 
-The block's static drop, with its M9 pins as ideal sources, is 1.84% (12.9 mV)
-on VDD and 1.62% on VSS on the signed-off workload (85 mW, 1.5 mW for each
-register file, run r4). The specification's 3% limit covers the block and the
-top together, since their drops add, so the node's grid has 1.16% of the
-supply (8.1 mV) for its path to the block's M9 pins. Power and drop rest on
+The block's static drop, with its M9 pins as ideal sources, is 1.40% (9.8 mV)
+on VDD and 1.33% on VSS on the signed-off workload (83.8 mW, 1.5 mW for each
+register file, run r6). The specification's 3% limit covers the block and the
+top together, since their drops add, so the node's grid has 1.60% of the
+supply (11.2 mV) for its path to the block's M9 pins. Power and drop rest on
 the register file's typical-only model and are estimates.
 
 
@@ -152,7 +152,7 @@ Clocks, resets and timing
 
 ``clk`` (1.125 GHz) and ``cfg_clk`` (250 MHz) are asynchronous to each other.
 Each has its own tree inside the block. The node balances its tree to the
-mean insertion delay at the block's registers (run r4):
+mean insertion delay at the block's registers (run r6):
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +162,11 @@ mean insertion delay at the block's registers (run r4):
      - SS (ps)
      - FF (ps)
    * - ``clk``
-     - 294.6
-     - 158.4
+     - 280.7
+     - 150.9
    * - ``cfg_clk``
-     - 159.7
-     - 84.9
+     - 156.2
+     - 83.2
 
 The port budgets (355 ps on the pair ports, 445 ps on the packet port, 2.0 ns
 on the register port) count from that arrival.
@@ -208,7 +208,10 @@ output.
 A full load takes 770 shift cycles. The tester must meet the shift mode's
 port budgets of the specification, 2.0 ns for ``scan_in`` setup and for
 ``scan_out`` valid, counted from the mean clock arrival above, with 0 hold.
-Shift setup has 7.3 ns of slack at SS on the chains inside the block (run r4).
+Shift setup has 7.4 ns of slack at SS on the chains inside the block (run r6).
+The chain order inside the block follows the clock tree's leaf nets and is
+written by the layout flow, so it changes with each layout; the order of
+release 1.1 is the one in its final netlist.
 
 
 Register files

@@ -282,52 +282,63 @@ with the core edge.
 
 The routed design of run p5's netlist reached 59.8% on that core, because the
 clock tree, the port buffers and about 7,900 hold buffers add about 9% to the
-placed cells. The core was therefore sized for about 9,000 um2 of routed cells
-with the SRAMs at 56%.
+placed cells. Releases up to 1.0 therefore sized the core for about
+9,000 um2 of routed cells with the SRAMs at 56%, 115.776 x 172.8 um with a
+centred tile column.
 
-The tile column is centred in the core, 38.6 um wide from x = 40.608 um,
-with the SRAMs from y = 21.6 to 158.88 um. The standard-cell area of the
-routed design in each band of the core is below (``make measure`` on the
-final DEF of run r4, taps aside, density over the rows that the SRAM
-keep-outs leave).
+Release 1.1 (run r6) sizes it for 8,480 um2, the cells, taps, tree and
+buffers of the routed design once the scan chains follow the clock tree and
+the repairs were trimmed (see the sizes below). With the SRAMs that is
+19,155 um2 at 56%. The width is rounded to 0.432 um and the height is rounded
+down to 2.16 um, so that the utilization does not fall below the target,
+which gives a core of 113.184 x 168.48 um (1.49 to 1) and a die of
+117.504 x 172.8 um. The routed design fills 56.2% of it.
+
+The tile column is 38.6 um wide from x = 61.776 um, with the SRAMs from
+y = 30.24 to 167.52 um. In release 1.0 it was centred, and the west band,
+which holds the skid buffers, steering and queues, had twice the cells of
+the east band, which holds little beyond the compactor and output FIFO.
+The column now leaves 80% of the free width to the west, and the stack
+leaves 90% of the free height to the south, since the north edge has no
+pins and the north band of release 1.0 held only the logic of bank 3. The
+standard-cell area of the routed design in each band of the core is below
+(``make measure`` on the final DEF, taps aside, density over the rows that
+the SRAM keep-outs leave).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 20 25
+   :widths: 22 26 26 26
 
    * - Band
-     - Width x height (um)
-     - Cells (um2)
-     - Density of the rows
+     - Release 1.0 (r4): size (um), cells (um2), density
+     - Release 1.1 (r6): size (um)
+     - Release 1.1 (r6): cells (um2), density
    * - west, pair ports
-     - 38.448 x 172.8
-     - 4,115.0
-     - 63.4%
+     - 38.448 x 172.8, 4,115.0, 63.4%
+     - 59.616 x 168.48
+     - 5,407.4, 54.7%
    * - four tile channels
+     - 21.88 x 33.6 each, 507 to 520 each, 76.6% to 78.5%
      - 21.88 x 33.6 each
-     - 507 to 520 each
-     - 76.6% to 78.5%
+     - 335 to 433 each, 50.6% to 65.4%
    * - east, packet port
-     - 38.728 x 172.8
-     - 2,123.4
-     - 32.5%
+     - 38.728 x 172.8, 2,123.4, 32.5%
+     - 14.968 x 168.48
+     - 944.8, 39.9%
    * - south, under the column
-     - 38.6 x 19.44
-     - 288.1
-     - 39.5%
+     - 38.6 x 19.44, 288.1, 39.5%
+     - 38.6 x 28.08
+     - 413.6, 38.9%
    * - north, over the column
-     - 38.6 x 16.08
-     - 292.6
-     - 49.0%
+     - 38.6 x 16.08, 292.6, 49.0%
+     - 38.6 x 3.12
+     - 0, 0%
 
-The centred column does not suit these areas. The west band holds the skid
-buffers, steering and queues and is twice as dense as the east band, which
-holds little beyond the compactor and output FIFO. With each band keeping its
-cells, a column whose west edge is at x = 52.704 um (11.956 um east of
-centre, on the 0.432 um grid) would give both bands about 48.5%. This
-ignores the pull of the pins on each edge and the routing across the
-channels, so it is a starting point for area recovery rather than a
-result.
+The placer does not keep each band's cells when the column moves. It drew
+logic from the channels and the east band into the wider west band, so the
+two sides are at 55% and 40% rather than the 48.5% each that a fixed split
+of the cells foretold. The wire length fell by 6%, from 381,433 to
+358,474 um.
 
 RTL freeze
 ~~~~~~~~~~
@@ -355,7 +366,8 @@ test, and the reason goes into its commit and into ``runs/``.
 One change has been made since: the common closing order was dropped from the
 tile tracker and the admission (design review R15), because it stopped
 traffic that the requirements allow. The outline stayed as it is; run r3
-rebuilt the design on it.
+rebuilt the design on it. Release 1.1 (run r6) shrank the outline to
+117.504 x 172.8 um with the RTL unchanged (see the floorplan above).
 
 The four banks stand in one column between the west inputs and the east
 output, so every bank is equally far from both, and the two long edges take
@@ -512,55 +524,80 @@ gives 41,129 cells and 11,838 flops in 6,778 um2, 0.165 um2 a cell on
 average, and 45,905 cells after the scan swap, placement repair and tie
 cells (run p5).
 
-The routed design has 55,090 placed cells, taps and fill aside (run r4).
-They break down as below, counted by instance name and cell in the final
-netlist with ``make measure``.
+The routed design has 47,682 placed cells, taps and fill aside (run r6),
+against 55,090 in release 1.0 (run r4). They break down as below, counted by
+instance name and cell in the final netlist with ``make measure``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 46 18 18 18
 
    * - Group
-     - Cells
-     - Share of placed cells
+     - Release 1.0
+     - Release 1.1
+     - Share in 1.1
    * - flops (SDFH after the scan swap)
      - 11,837
-     - 21.5%
+     - 11,837
+     - 24.8%
    * - inverters on a flop's QN output
-     - 1,966
-     - 3.6%
+     - 1,553
+     - 1,650
+     - 3.5%
    * - hold buffers
      - 7,388
-     - 13.4%
-   * - buffers of setup and slew repair
-     - 4,007
-     - 7.3%
+     - 1,865
+     - 3.9%
+   * - buffers of slew and capacitance repair
+     - 4,034
+     - 2,106
+     - 4.4%
+   * - buffers of setup repair
+     - 0
+     - 379
+     - 0.8%
+   * - logic remapped by setup repair
+     - 665
+     - 210
+     - 0.4%
    * - clock tree buffers
-     - 905
-     - 1.6%
+     - 913
+     - 714
+     - 1.5%
    * - port buffers
      - 508
-     - 0.9%
+     - 507
+     - 1.1%
    * - tie cells
      - 642
-     - 1.2%
+     - 645
+     - 1.4%
    * - clock gates
+     - 118
      - 118
      - 0.2%
    * - other logic
-     - 27,719
-     - 50.3%
+     - 27,432
+     - 27,651
+     - 58.0%
 
-Synthesis keeps each register's polarity, but the QN output of only 1,741 of
-the 11,837 flops drives an inverter. Synthesis folds the polarity into the
-next gate for the others (an OA or AO gate with an inverted input, for
-example). The hold buffers are mostly on scan paths from one flop's QN to the
-next flop's SI. Of the 7,388, 6,342 lie on such paths, and only 412 of the
-5,853 buffered scan pairs would miss hold after extraction without buffers
-and without the 15 ps hold margin of the repair. The margin, the skew that
-the 5% derate adds on the unshared clock branches (13 ps median for a
-buffered pair) and the 8 ps uncertainty account for the rest. Each fix is a
-whole buffer of 14 to 16 ps where about 7 ps was short (run r4).
+Synthesis keeps each register's polarity, but the QN output of only about
+1,650 of the 11,837 flops drives an inverter. Synthesis folds the polarity
+into the next gate for the others (an OA or AO gate with an inverted input,
+for example).
+
+In release 1.0 the hold buffers were mostly on scan paths from one flop's QN
+to the next flop's SI (6,342 of 7,388). The chains were stitched before the
+clock tree, so only a third of the shift pairs shared a leaf clock net, and
+the 5% derate on the unshared branches added a median 13 ps of skew to each
+buffered pair's hold check. The repair also held a 15 ps margin for the
+step from estimated to extracted parasitics. Release 1.1 orders each chain by
+leaf clock net after the tree is built (89% of the pairs share a leaf) and
+repairs to 9 ps, just above the largest loss seen in that step on r5's
+layout (8.3 ps). Scan paths now hold 700 hold buffers, input ports 801 and
+SRAM inputs 178. The repair buffers of release 1.0 came almost all from the
+placer's own repair passes, made before its cells had settled, which are now
+left to the repair after placement (run r6).
 
 We give the accumulate loop the allocation below at SS with 5% OCV, and keep
 the other half of the period for wire in the channel.
@@ -611,12 +648,12 @@ Static IR drop stays within 3% of each rail at the signed-off workload, with
 1.5 mW for each SRAM (estimate, typical view). SLVT cells are at most 32% of
 all cells, and LVT is unrestricted.
 
-The block's own drop, with its M9 pins as ideal sources, is 1.84% (12.9 mV)
-on VDD and 1.62% on VSS (run r4), after the M8 and M9 straps went to a
-10.8 um pitch for each net. The drops of the block and of the node's grid
-add, so the node's grid has 1.16% (8.1 mV) of the supply for its path to the
-block's pins. Most of what is left lies in the M5 and M6 straps over the
-register files.
+The block's own drop, with its M9 pins as ideal sources, is 1.40% (9.8 mV)
+on VDD and 1.33% on VSS (run r6), with the M8 and M9 straps at a 10.8 um
+pitch for each net. It was 1.84% in release 1.0 (run r4). The drops of the
+block and of the node's grid add, so the node's grid has 1.60% (11.2 mV) of
+the supply for its path to the block's pins. Most of what is left lies in
+the M5 and M6 straps over the register files.
 
 Queue depth. A queue model with random banks, whole-pair admission and
 alternating priority gives these sustained figures without flushes.
@@ -726,7 +763,7 @@ What is measured where
      - 1.809 (depth 16)
    * - commit bound, full-box flush, the cases where requests meet
      - testbench assertions and directed runs
-     - all twelve runs pass (runs r3 and r5)
+     - all twelve runs pass (runs r3, r5 and r6)
    * - cells, flops, SLVT share, ``QUEUE_DEPTH``
      - synthesis
      - 41,129 cells, 11,838 flops, 5.9% SLVT, depth 16
@@ -740,6 +777,7 @@ What is measured where
      - sign-off
      - run r1: setup +22.5 ps, hold +11.9 ps, IR drop 2.57%, DRC and LVS clean;
        run r3, after the closing-order change: setup +40.5 ps, hold +12.0 ps,
-       IR drop 2.57%, DRC and LVS clean; run r5, the release, after the
+       IR drop 2.57%, DRC and LVS clean; run r5, release 1.0, after the
        supply grid change: setup +38.1 ps, hold +12.3 ps, IR drop 1.84%,
-       DRC and LVS clean
+       DRC and LVS clean; run r6, release 1.1 on the smaller outline: setup
+       +29.5 ps, hold +9.2 ps, IR drop 1.40%, DRC and LVS clean

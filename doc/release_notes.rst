@@ -1,12 +1,39 @@
 Kniphofia-FRE release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the same function as release 1.0 on a smaller block. The
+RTL, ``QUEUE_DEPTH`` (16), the ports, the timing targets and the
+testbench are unchanged. Like 1.0, it is named by its commit, since the
+repository holds no tag for it either.
+
+It changes:
+
+- the outline, now 117.504 x 172.8 um (20,304.7 um2, 4.5% smaller) at 56.2%
+  utilization, with the tile column east of centre and near the north edge
+- the standard cells, 8,347.0 um2 against 8,907.3, with 1,865 hold buffers
+  against 7,388 and 2,485 repair buffers against 4,034
+- the scan chain order inside the block, which now follows the clock tree's
+  leaf nets and is written by the layout; the chains keep their registers,
+  lengths and ports
+- the integration facts that follow the outline: the MY placement origin
+  (2.808 um plus a multiple of 10.8 um), the strap extents, the clock
+  insertion delays (``clk`` 280.7 ps at SS, 150.9 ps at FF) and the drop
+  share (1.40%, leaving 1.60% to the node's grid)
+
+The hand-off set and the trial placement are made as in release 1.0. What
+stays open is listed in the README.
+
 Release 1.0
 -----------
 
-Release 1.0 is the hard macro ``fre`` built from commit f6057eb (tag
-``v1.0``). Run r5 rebuilt it in a fresh clone from synthesis to GDS with
-``make signoff`` and ended in SIGNOFF PASS with the locked limits compared.
+Release 1.0 is the hard macro ``fre`` built from commit f6057eb. The
+repository holds no tag for it, so the release is named by that commit, from
+which ``make signoff`` still builds it. Run r5 rebuilt it in a fresh clone
+from synthesis to GDS with ``make signoff`` and ended in SIGNOFF PASS with
+the locked limits compared.
 ``signoff run --release`` then passed on the same build with nothing open.
 
 The release holds:

@@ -122,3 +122,13 @@ design, from the LEF sizes.
      - 0 (router); 0 (DRC deck)
      - 8,907 cells, 2,247 SRAMs (56.4%)
      - ``r5_release.rst``
+   * - r6
+     - release 1.1: area recovery on a smaller outline; whole sign-off, then ``--release``
+     - 16
+     - +29.5 (sign-off, func SS)
+     - 0
+     - +9.2 (sign-off, func FF)
+     - 6 edges over the derated capacity after repair, none short of tracks
+     - 0 (router); 0 (DRC deck)
+     - 8,347 cells, 2,247 SRAMs (56.2%)
+     - ``r6_area_recovery.rst``
