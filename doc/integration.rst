@@ -88,9 +88,10 @@ Signals route inside the block on M1 to M7 only, and the block obstructs M1
 to M7 over its whole outline, so every pin is reached from outside the edge.
 We keep at least 10 um between two facing pin edges and 8.64 um below the
 south edge. In trial placements with narrower channels, made on the
-abstract of run r3's layout, whose long edges were 2.4% longer than
-release 1.1's and carried the same pins in the same order, the 516 nets between two packet edges routed clean at 8.4 um, needed repair
-of 279 early violations at 6.3 um, and overflowed global routing at 5.4 um.
+abstract of run r3's layout, whose long edges were 2.4% longer than release
+1.1's and carried the same pins in the same order, the 516 nets between two
+packet edges routed clean at 8.4 um, needed repair of 279 early violations
+at 6.3 um, and overflowed global routing at 5.4 um.
 
 The trial placement (``make trial``, run r6) read only the kit and the
 hand-off LEF and Liberty, placed two copies in R0 and two in MY on this grid

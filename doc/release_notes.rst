@@ -6,8 +6,11 @@ Release 1.1
 
 Release 1.1 is the same function as release 1.0 on a smaller block. The
 RTL, ``QUEUE_DEPTH`` (16), the ports, the timing targets and the
-testbench are unchanged. Like 1.0, it is named by its commit, since the
-repository holds no tag for it either.
+testbench are unchanged. Release 1.1 is commit 25cd53e. Like 1.0, it is
+named by its commit, since the repository holds no tag for it either. Run
+r6 rebuilt it in a fresh clone with ``make signoff``, which ended in
+SIGNOFF PASS with the locked limits and the record compared, and
+``signoff run --release`` then passed on the same build.
 
 It changes:
 

@@ -76,7 +76,14 @@ Of the 647 scan pairs that still have buffers, only one shares a leaf; they
 are the steps from one leaf group to the next. 54 of them would miss hold
 after extraction with no buffer and no margin, and the other 593 are there
 for the margin. The input ports took more buffers than before (384 paths
-against 250), which we have not traced.
+against 250). These paths end on the skid-buffer registers, which sit behind
+their entry clock gates, and the port delays count from a reference
+register. On one path at FF the reference's early clock arrival is 134.9 ps
+and the skid register's late arrival 164.7 ps, so the path needs about
+45 ps where its cells give 31 ps. The skid registers' median early arrival
+is 2.6 ps after the reference's in r6 and 0.2 ps before it in r5, which
+moves many of these paths across a buffer step. We have not traced the rest
+of the difference.
 
 
 Repair buffers
@@ -285,3 +292,76 @@ Testbench
 The testbench files are now locked, and the lock check compares them (3 of 3
 files equal). This work found no fault in the bench, so ``tb/pending`` holds
 no row and is not in the repository.
+
+
+Release run
+-----------
+
+Release 1.1 is commit 25cd53e. Its release run was made in a fresh clone of
+that commit with an empty build folder, placed as CI places its clone, so
+that the locked limits lay beside it. ``make signoff SIGNOFF_JOBS=8``
+rebuilt the design from synthesis to GDS on four layout threads, wrote the
+hand-off views and checked the stand-alone constraints, and ran the whole
+sign-off, the project's own checks, the trial placement and the
+measurements. It took 40 minutes and exited 0. The final DEF is byte for
+byte the one of trial t5, so the figures above hold for the release.
+``signoff run signoff/fre.toml --release`` then ran on the same build in
+29 minutes and ended in ``SIGNOFF PASS fre: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, with nothing open and the same
+figures.
+
+The check lines of the ``make signoff`` run::
+
+  signoff 1.6d: fre (block, asap7); logs in build/signoff/fre
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  placement    4 of 4 items passed, 59 s
+  PASS  grid         7 of 7 items passed, 86 s
+  PASS  design       14 of 14 items passed, 90 s
+  PASS  size         2 of 2 items passed, 92 s
+  PASS  structure    7 of 7 items passed, 101 s
+  PASS  lvs          7 of 7 items passed, 330 s
+  PASS  crossings    5 of 5 items passed, 333 s
+  PASS  macros       7 of 7 items passed, 382 s
+  PASS  equiv        6 of 6 items passed, 384 s
+  PASS  parasitics   3 of 3 items passed, 426 s
+  PASS  electrical   13 of 13 items passed, 426 s
+  PASS  corners      11 of 11 items passed, 429 s
+  PASS  slack        36 of 36 items passed, 429 s
+  PASS  coverage     3 of 3 items passed, 617 s
+  PASS  bench        16 of 16 items passed, 728 s
+  PASS  routing      6 of 6 items passed, 1063 s
+  PASS  rtl          6 of 6 items passed, 1083 s
+  PASS  exceptions   3 of 3 items passed, 1347 s
+  PASS  constrained  19 of 19 items passed, 1348 s
+  PASS  clocks       16 of 16 items passed, 1348 s
+  PASS  sdc          21 of 21 items passed, 1349 s
+  PASS  gatesim      24 of 24 items passed, 1394 s
+  PASS  drc          3 of 3 items passed, 1461 s
+  PASS  mutants      2 of 2 items passed, 1583 s
+  PASS  power        4 of 4 items passed, 1651 s
+  PASS  ir           2 of 2 items passed, 1761 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS fre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks in the same run::
+
+  hand-off constraints, ss and ff: plain delays, nothing unconstrained, every
+    constraint matches, 554 ports' slacks within 1 ps (worst 0.001 ps at
+    both corners); both bad cases failed, as they must
+  scan shift on the final netlist with the reordered chains: passed
+    (16 chains, 11,835 flops); both bad cases failed, as they must
+  reset check: RTL passed; final netlist passed; the bad case failed, as it must
+  trial: PASS (6 of 6 criteria met); the bad case failed, as it must
+  measure: passed; the bad case failed, as it must
+  floorplan check on the final DEF: 13 passed, 0 failed
+  SLVT share of the final netlist: 2.5% (1,207 cells), limit 32%
+
+The trial placement put u_fre0 and u_fre2 in MY at origins 2.808 um past the
+10.8 um grid, and u_fre1 and u_fre3 in R0, on a floor of 583.2 x 259.2 um,
+and routed the 2,216 signal pins to top pins with 208 supply straps under
+top straps of their own net.
+
+Not checked by this run: the DRC deck ran on 44 of the die's 216 windows,
+the sign-off command's own sample. No top was timed with the hand-off views, and the trial's
+top grid was checked for connection and by the router, not by a rule deck.

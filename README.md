@@ -24,10 +24,16 @@ less than release 1.0, with 560 um2 less of standard cells, mostly hold and
 repair buffers (`runs/r6_area_recovery.rst`). The RTL was frozen at commit
 641563d and changed once after that, when the common closing order of the
 two ports was dropped (design review R15); release 1.1 leaves it unchanged.
-The whole sign-off of the layout that this commit's flow builds ended in
-`SIGNOFF PASS fre: 28 passed`, in the run that wrote `runs/signoff.csv`
-(run r6). What each release holds is in `doc/release_notes.rst`, and the
-hand-off views are described in `doc/integration.rst`.
+Release 1.1 is commit 25cd53e. Run r6's release run, `make signoff` in a
+fresh clone of that commit with an empty build folder and the locked limits
+beside it, rebuilt the design from synthesis to GDS and ended in `SIGNOFF
+PASS fre: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, with lock and record compared. `signoff run --release` then
+passed on the same build, and the project's own checks, the trial placement
+of the abstract and the layout measurements passed (excerpts in
+`runs/r6_area_recovery.rst`). What each release holds is in
+`doc/release_notes.rst`, and the hand-off views are described in
+`doc/integration.rst`.
 
 Release 1.0 is commit f6057eb, and `make signoff` in a clone of that commit
 still rebuilds it. The repository holds no tags, so releases are named by
@@ -127,10 +133,13 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   but no top has been timed with the hand-off views, and the trial's own M8
   and M9 grid was checked for connection and by the router, not by a rule
   deck.
+- Sign-off's DRC deck runs on its own sample of windows, 44 of the die's
+  216 in run r6.
 - The hold-buffer classes and cell groups of `make measure` rest on the
   repairs' instance names.
 - Hold is repaired before detailed routing, with a 9 ps margin for the step
   to extracted parasitics; there is no hold repair on the routed design. 603
   of the 700 hold buffers on scan paths stand only for that margin, and the
-  buffers on input-port paths rose from 455 to 801 in release 1.1 for a
-  reason not yet traced (`runs/r6_area_recovery.rst`).
+  buffers on input-port paths rose from 455 to 801 in release 1.1, only
+  partly traced to the clock arrival at the skid-buffer registers
+  (`runs/r6_area_recovery.rst`).
