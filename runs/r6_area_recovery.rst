@@ -365,3 +365,11 @@ top straps of their own net.
 Not checked by this run: the DRC deck ran on 44 of the die's 216 windows,
 the sign-off command's own sample. No top was timed with the hand-off views, and the trial's
 top grid was checked for connection and by the router, not by a rule deck.
+
+
+Release 1.0
+-----------
+
+Release 1.0 stays buildable from commit f6057eb. ``make final`` in a fresh
+clone of that commit, with an empty build folder, rebuilt it from synthesis
+in under 8 minutes, and its final DEF is byte for byte r5's.

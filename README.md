@@ -35,8 +35,9 @@ of the abstract and the layout measurements passed (excerpts in
 `doc/release_notes.rst`, and the hand-off views are described in
 `doc/integration.rst`.
 
-Release 1.0 is commit f6057eb, and `make signoff` in a clone of that commit
-still rebuilds it. The repository holds no tags, so releases are named by
+Release 1.0 is commit f6057eb, and a clone of that commit still rebuilds
+it: its final DEF from `make final` is byte for byte run r5's (checked in
+run r6). The repository holds no tags, so releases are named by
 their commits.
 
 ## Targets and results
