@@ -22,7 +22,9 @@ SYNTH = SYNTH_TOP='$(TOP)' \
 
 # LAYOUT
 
-LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
+# The flow's stages source the hooks, which hold the options of laypnr's own that they use.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT = FRE_LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # EQUIVALENCE
 
