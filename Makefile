@@ -65,7 +65,7 @@ sdc_matched = if grep -E "not found\.|does nothing" $(1); then echo "a constrain
 # $(call flow_sources,SCRIPT): the stage script and the flow files that it sources.
 flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1)))
 
-.PHONY: synth floorplan slices place cts global_route route final handoff equiv early check own bench ci signoff picture figures clean FORCE
+.PHONY: synth floorplan slices place cts global_route route eco final handoff equiv early check own bench ci signoff picture figures clean FORCE
 
 # SYNTHESIS
 
@@ -153,7 +153,7 @@ CTS_INPUTS := $(call flow_sources,flow/cts.tcl)
 cts: $(CTS_DB)
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
-	@$(STAMP) $@ $(PLACE_DB) $(PLACE_CHAINS) $(SDC_FUNC) $(CTS_INPUTS) --text '$(LAYOUT_VERSION)'
+	@$(STAMP) $@ $(PLACE_DB) $(PLACE_CHAINS) $(SDC_FUNC) $(CTS_INPUTS) $(LAYOUT_HOOKS) --text '$(LAYOUT_VERSION)'
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	@echo "clock tree"
@@ -168,7 +168,7 @@ GROUTE_INPUTS := $(call flow_sources,flow/global_route.tcl)
 global_route: $(GROUTE_DB)
 
 $(GROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
-	@$(STAMP) $@ $(CTS_DB) $(SDC_FUNC) $(GROUTE_INPUTS) --text '$(LAYOUT_VERSION)'
+	@$(STAMP) $@ $(CTS_DB) $(SDC_FUNC) $(GROUTE_INPUTS) $(LAYOUT_HOOKS) --text '$(LAYOUT_VERSION)'
 
 $(GROUTE_DB): $(GROUTE_DIR)/inputs.sha256
 	@echo "global route"
@@ -177,6 +177,7 @@ $(GROUTE_DB): $(GROUTE_DIR)/inputs.sha256
 
 ROUTE_DIR := $(BUILD)/route
 ROUTE_DB := $(ROUTE_DIR)/$(TOP)_route.odb
+ROUTE_DEF := $(ROUTE_DIR)/$(TOP)_route.def
 ROUTE_INPUTS := $(call flow_sources,flow/detailed_route.tcl)
 
 route: $(ROUTE_DB)
@@ -184,10 +185,29 @@ route: $(ROUTE_DB)
 $(ROUTE_DIR)/inputs.sha256: $(GROUTE_DB) FORCE
 	@$(STAMP) $@ $(GROUTE_DB) $(SDC_FUNC) $(ROUTE_INPUTS) --text '$(LAYOUT_VERSION)'
 
-$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+$(ROUTE_DB) $(ROUTE_DEF) &: $(ROUTE_DIR)/inputs.sha256
 	@echo "detailed route"
 	@$(call logged,$(ROUTE_DIR)/detailed_route.log, \
 	    $(ROUTE_ENV) FRE_INPUT=$(GROUTE_DB) FRE_OUTPUT=$(ROUTE_DIR) $(LAYOUT) flow/detailed_route.tcl)
+
+# Timing repair on the routed design with extracted parasitics; when nothing misses, it passes the routed
+# database on unchanged.
+ECO_DIR := $(BUILD)/eco
+ECO_DB := $(ECO_DIR)/$(TOP)_eco.odb
+ECO_SPEF := $(ECO_DIR)/$(TOP)_eco.spef
+ECO_INPUTS := $(call flow_sources,flow/eco.tcl)
+
+eco: $(ECO_DB)
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ROUTE_DB) $(SDC_FUNC) $(ECO_INPUTS) $(LAYOUT_HOOKS) --text '$(LAYOUT_VERSION)'
+
+$(ECO_DB) $(ECO_SPEF) &: $(ECO_DIR)/inputs.sha256
+	@echo "ECO"
+	@$(call logged,$(ECO_DIR)/eco.log, \
+	    $(ROUTE_ENV) FRE_INPUT=$(ROUTE_DB) FRE_OUTPUT=$(ECO_DIR) $(LAYOUT) flow/eco.tcl)
+	@$(call sdc_matched,$(ECO_DIR)/eco.log)
+	@grep -E "^(misses|left|ECO):" $(ECO_DIR)/reports/eco_changes.rpt
 
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(TOP)_final.odb
@@ -199,13 +219,13 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 final: $(FINAL_GDS)
 
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ $(ROUTE_DB) $(FINAL_INPUTS) --text '$(LAYOUT_VERSION)'
+$(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
+	@$(STAMP) $@ $(ECO_DB) $(FINAL_INPUTS) --text '$(LAYOUT_VERSION)'
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.sha256
 	@echo "fill and final views"
 	@$(call logged,$(FINAL_DIR)/finish.log, \
-	    FRE_THREADS=$(THREADS) FRE_INPUT=$(ROUTE_DB) FRE_OUTPUT=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl)
+	    FRE_THREADS=$(THREADS) FRE_INPUT=$(ECO_DB) FRE_OUTPUT=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl)
 	@$(CELL_REPORT) --max-slvt-pct $(SLVT_MAX_PCT) $(FINAL_NETLIST) | tee $(FINAL_DIR)/$(TOP)_cells.txt
 
 # KLayout's Python module. Macros without a layout (the register file) stay empty cells in the GDS.
@@ -388,7 +408,7 @@ MEASURE = python3 scripts/measure_layout.py $(addprefix --lef ,$(TECH_LEF) $(CEL
 measure:
 	@mkdir -p $(MEASURE_DIR)
 	@$(call logged,$(MEASURE_DIR)/measure_layout.log, \
-	    FRE_INPUT=$(FINAL_DB) FRE_SPEF=$(ROUTE_DIR)/$(TOP)_route.spef FRE_SDC=$(SDC_FUNC) FRE_CHAINS=$(FINAL_CHAINS) \
+	    FRE_INPUT=$(FINAL_DB) FRE_SPEF=$(ECO_SPEF) FRE_SDC=$(SDC_FUNC) FRE_CHAINS=$(FINAL_CHAINS) \
 	    FRE_OUTPUT=$(MEASURE_DIR) FRE_THREADS=$(THREADS) $(LAYOUT) scripts/measure_layout.tcl)
 	$(MEASURE) --def $(FINAL_DEF) --out $(MEASURE_DIR)/measure.txt
 	@echo "measurement on a bad case (the final DEF without its SRAMs), which must fail:"
@@ -403,9 +423,19 @@ SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_JOBS := $(THREADS)
 SIGNOFF_FLAGS :=
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) $(HANDOFF_SDC_CHECKED)
+# The ECO stage's endpoint slacks against sign-off's on the same layout: the stage may read no more hold slack
+# than sign-off by more than the ECO's hold margin.
+ECO_HOLD_MARGIN := $(shell sed -n 's/^set eco_hold_margin \([0-9.]*\).*/\1/p' flow/settings_route.tcl)
+SLACK_COMPARE = python3 scripts/compare_slack.py --stage $(ECO_DIR)/reports --tag eco --signoff $(SIGNOFF_OUT)/timing/func
+
+signoff: $(SYNTH_NETLIST) $(ROUTE_DEF) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) $(HANDOFF_SDC_CHECKED)
 	@status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(TOP).log || status=1; \
+	$(SLACK_COMPARE) --limit $(ECO_HOLD_MARGIN) --out $(ECO_DIR)/reports/compare_slack.txt || status=1; \
+	echo "slack comparison on a bad case (a 0 ps margin), which must fail:"; \
+	if $(SLACK_COMPARE) --limit 0 > $(ECO_DIR)/reports/compare_slack_bad_case.log 2>&1; then \
+	    echo "the slack comparison passed a bad case"; status=1; fi; \
+	grep "FAIL" $(ECO_DIR)/reports/compare_slack_bad_case.log || status=1; \
 	$(MAKE) --no-print-directory own OWN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) || status=1; \
 	$(MAKE) --no-print-directory trial || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \

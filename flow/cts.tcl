@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/settings_route.tcl
+source $::env(FRE_LAYOUT_HOOKS)
 
 set sdc_files $::env(FRE_SDC)
 set output_dir $::env(FRE_OUTPUT)
@@ -222,7 +223,9 @@ report_corner_timing "after the tree" $timing_report
 
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired to the margin with nothing padded beyond it: the ECO
+# stage repairs what extraction then shows.
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 

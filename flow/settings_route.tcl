@@ -21,7 +21,7 @@ set sram_clock_buffer_offset 1.0            ;# um from the pin edge into the cha
 # TIMING REPAIR
 set slew_margin 10                          ;# percent of each slew limit
 set setup_margin 0.0                        ;# ps
-set hold_margin 9.0                         ;# ps, above the largest drop from estimate to extraction (8.3 ps in r5)
+set hold_margin 0.0                         ;# ps, with nothing padded beyond it (see the ECO stage)
 
 # GLOBAL ROUTE
 set routing_adjustment 0.25
@@ -41,3 +41,11 @@ foreach flavour {R L SL} {
 # The platform gives M8 and M9 no resistance, which stops drop analysis.
 # These are the extraction rules' values.
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# ECO ON THE ROUTED DESIGN
+set eco_hold_margin 4.5                     ;# ps, derived in the plan from the stage-to-sign-off difference
+set eco_setup_margin 6.1                    ;# ps, likewise
+set eco_slew_margin $slew_margin            ;# percent of each slew limit
+set eco_report_bound 40.0                   ;# ps: endpoint slacks under this are written for comparison
+set eco_route_attempts 3                    ;# detailed routes in a round, counting the first
+set eco_rounds 2

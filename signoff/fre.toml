@@ -74,3 +74,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched into 16 chains after global placement; the RTL declares the scan ports, ties scan_out to 0 and uses scan_en only as the clock gates' test enable"
+
+# ECO
+
+[frozen]
+start = "build/fre/route/fre_route.def"
+keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO stage repairs timing on the routed design: it may add, resize and remove buffers and resize gates, and route the changed nets again, but the logic, the pins, their order on each edge, the outline and the clock tree stay as the router left them"
