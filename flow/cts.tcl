@@ -211,6 +211,8 @@ set channel [open $output_dir/reports/cts_sram_clocks.rpt w]
 puts $channel [join $lead_lines \n]
 close $channel
 
+source $flow_dir/port_clock.tcl
+
 # PORT BUDGETS
 # The port delays follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1

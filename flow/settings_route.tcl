@@ -18,6 +18,13 @@ set sram_clock_slew_limit 60.0              ;# ps at the slow corner, so that ty
 set sram_clock_lead 40.0                    ;# ps ahead of the registers at the SRAM inputs, mean of the corners
 set sram_clock_buffer_offset 1.0            ;# um from the pin edge into the channel
 
+# PORT REGISTER CLOCKS
+set port_clock_skip_ports {^(clk|cfg_clk|rst_n|cfg_rst_n|scan_.*)$}
+set port_clock_clocks {clk}                 ;# cfg_clk's port registers lie within 4.9 ps of each other (r6)
+set port_clock_gate_pattern ICG*
+set port_clock_gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set port_clock_tolerance 0.5                ;# ps that another net or size must gain to be taken
+
 # TIMING REPAIR
 set slew_margin 10                          ;# percent of each slew limit
 set setup_margin 0.0                        ;# ps
