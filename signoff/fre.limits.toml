@@ -59,8 +59,9 @@ figure = "bench_sustained_pairs_per_cycle"
 min = 1.6
 
 # OUTLINE
-# Fixed at RTL freeze: die 120.096 x 177.12 um, for 56% utilization at about 3:2.
+# Fixed at RTL freeze at 120.096 x 177.12 um; release 1.1 brought it to
+# 117.504 x 172.8 um, for 56% utilization at about 3:2.
 
 [[goal]]
 figure = "die_area_um2"
-max = 21272
+max = 20305
