@@ -357,6 +357,30 @@ def hold_buffers(args, out):
     return figures
 
 
+# PORT REGISTER CLOCKS
+
+def port_clocks(args, out):
+    rows = read_tsv(f"{args.timing}/port_registers.tsv")
+    require(rows, "no register captures an input port")
+    by_clock = defaultdict(list)
+    for row in rows:
+        by_clock[row["clock"]].append(row)
+    for clock, members in sorted(by_clock.items()):
+        for corner in ("ss", "ff"):
+            values = [float(row[f"arrival_{corner}_ps"]) for row in members]
+            out.append(f"port registers on {clock}, {corner}: {len(values)}, mean clock arrival {min(values):.1f} "
+                       f"to {max(values):.1f} ps, spread {max(values) - min(values):.1f} ps")
+        gates = defaultdict(list)
+        for row in members:
+            gates[row["gate"]].append(row)
+        for gate, group in sorted(gates.items()):
+            spans = []
+            for corner in ("ss", "ff"):
+                values = [float(row[f"arrival_{corner}_ps"]) for row in group]
+                spans.append(f"{corner} {min(values):.1f} to {max(values):.1f}")
+            out.append(f"  {'ungated' if gate == '-' else gate}: {len(group)} registers, {', '.join(spans)} ps")
+
+
 # POLARITY INVERTERS
 
 def read_netlist(path):
@@ -474,6 +498,10 @@ def main():
 
         out.append("HOLD BUFFERS")
         figures = hold_buffers(args, out)
+
+        out.append("")
+        out.append("PORT REGISTER CLOCKS")
+        port_clocks(args, out)
 
         out.append("")
         out.append("POLARITY INVERTERS")

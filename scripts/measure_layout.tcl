@@ -408,6 +408,70 @@ foreach inst [$block getInsts] {
 }
 set inverter_area [tcl::mathop::+ 0.0 {*}[dict values $inverters]]
 
+# PORT REGISTER CLOCKS
+# Registers that capture an input port, with the gate above them and the mean
+# of the early and late clock arrival at each corner.
+proc clock_arrival_mean {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return [list $clock [expr {($early + $late) / 2.0}]]
+}
+
+proc clock_gate_above {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return ""
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[regexp {^ICG} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    if {![regexp {^(clk|cfg_clk|rst_n|cfg_rst_n|scan_.*)$} [get_full_name $port]]} {
+        lappend data_inputs $port
+    }
+}
+set port_rows [list [join {register gate clock arrival_ss_ps arrival_ff_ps} \t]]
+set port_registers [dict create]
+foreach path [find_timing_paths -from $data_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+        continue
+    }
+    set inst [$block findInst [get_full_name [$endpoint instance]]]
+    if {$inst eq "NULL" || ![is_register $inst] || [dict exists $port_registers [$inst getName]]} {
+        continue
+    }
+    dict set port_registers [$inst getName] 1
+    set pin [get_pins [$inst getName]/CLK]
+    lassign [clock_arrival_mean $pin ss] clock arrival_ss
+    lassign [clock_arrival_mean $pin ff] clock arrival_ff
+    set gate [clock_gate_above [$inst findITerm CLK]]
+    lappend port_rows [join [list [$inst getName] [expr {$gate eq "" ? "-" : $gate}] $clock \
+        [format %.2f $arrival_ss] [format %.2f $arrival_ff]] \t]
+}
+set channel [open $output_dir/port_registers.tsv w]
+puts $channel [join $port_rows \n]
+close $channel
+puts "port registers: [dict size $port_registers]"
+
 # SUMMARY
 set cell_area 0.0
 set cell_count 0
@@ -424,7 +488,7 @@ puts $channel "database $::env(FRE_INPUT)"
 puts $channel "parasitics $::env(FRE_SPEF)"
 puts $channel "hold_buffer_pattern $hold_buffer_pattern"
 puts $channel "hold_uncertainty_ps $hold_uncertainty"
-puts $channel "hold_margin_ps $hold_margin"
+puts $channel "hold_margin_ps $eco_hold_margin"
 puts $channel "scene $scene"
 puts $channel "logic_cells $cell_count"
 puts $channel "logic_cell_area_um2 [format %.3f $cell_area]"
