@@ -81,3 +81,10 @@ reason = "the flops are swapped to scan flops after the floorplan and stitched i
 start = "build/fre/route/fre_route.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the ECO stage repairs timing on the routed design: it may add, resize and remove buffers and resize gates, and route the changed nets again, but the logic, the pins, their order on each edge, the outline and the clock tree stay as the router left them"
+
+# GOALS
+
+# The die taken for release 1.2: the outline of release 1.1, 117.504 x 172.8 um.
+[[goal]]
+figure = "die_area_um2"
+max = 20305
