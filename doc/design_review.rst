@@ -30,6 +30,10 @@ R16 and R17 come from a reading of the signed-off layout of run r3. R16's
 window check failed on a copy of the RTL without the status push, and R17's
 change was judged by sign-off's checks on the new layout (run r4).
 
+R18 to R27 come from a reading of the floorplan of release 1.1 and of the
+ECO stage of release 1.2 against the requirements and the plan alone, before
+run r7. Each was fixed in the plan, the flow or both, and run r7 covers it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 29 25
@@ -228,12 +232,121 @@ change was judged by sign-off's checks on the new layout (run r4).
        5.4 um, so one top grid also serves mirrored copies.
      - sign-off's ir, grid, drc, lvs and timing checks on run r4; ``make
        trial``
+   * - R18
+     - Requirement 3 fixes the outline at RTL freeze, and the freeze table
+       gives a die of 120.096 x 177.12 um, but release 1.1 shrank it to
+       117.504 x 172.8 um. The plan gave two outlines for one frozen RTL,
+       and the pins moved with the west and east edges. On the frozen
+       outline the cells of release 1.1 would fill only 53.6%.
+     - critical
+     - The specification's limits were renewed for release 1.1 and now hold
+       the die to at most 20,305 um2, the area of the 117.504 x 172.8 um
+       outline, and the project's own goal holds the same area. The plan
+       says that the outline was fixed again there. Pins keep their edges
+       and order, and the integration notes give their positions.
+     - sign-off's goals check (locked limit and own goal), ``frozen``
+       (pins, pin order, outline through the ECO stage) and ``make trial``
+       on run r7
+   * - R19
+     - The freeze table gave 56.3% for 8,904 um2 of cells and taps with
+       2,247 um2 of SRAMs on 20,006 um2, which is 55.7%.
+     - major
+     - 56.3% is the floorplan check's figure on r1's final DEF, which
+       counts every placed cell, the port buffers and taps included, about
+       9,016 um2. The table now says so.
+     - floorplan check on every final DEF (``make signoff``)
+   * - R20
+     - The block's drop of 9.8 mV was given as 1.40%, which is a share of
+       the 0.7 V supply of the drop analysis, and the node's grid was left
+       1.60% (11.2 mV). Every target holds at SS, 0.63 V, where 3% is
+       18.9 mV, so the two would add up to 21.0 mV, 3.33%.
+     - major
+     - The plan and the integration notes give the drop in mV and the
+       node's share against 0.63 V: 18.9 mV less the block's own drop.
+       Sign-off's figure stays the percentage that it reports.
+     - sign-off's ir check on run r7, with the share recomputed from its
+       drop in mV
+   * - R21
+     - The 80% west share did not follow from the band cells, whose ratio
+       of about 1.94 to 1 gives equal density at about 66%. The plan also
+       said that every bank is equally far from both edges, that a channel
+       holds about 300 um2 at 45%, and that channel density is not
+       reported, none of which held for release 1.1.
+     - minor
+     - The plan gives the share's real source, the trial layouts of run r6
+       (65.5% west routed 369,681 um of wire, 80% west with the stack to the
+       south 358,474 um), and the channel and distance statements as
+       measured.
+     - ``make measure`` band and channel densities on run r7
+   * - R22
+     - The ECO stage repaired hold, then setup, then slew and capacitance,
+       and only reported what was left after its last extraction. A setup or
+       slew repair after the hold repair can take hold slack away again,
+       and an endpoint left under the margin went on to the finish.
+     - major
+     - Hold is repaired again after the other repairs, and the stage runs
+       up to two rounds of repair, routing and extraction. It stops with an
+       error if any endpoint is still under a margin.
+     - ECO stage report on run r7 (nothing under a margin after round 1)
+   * - R23
+     - The hold margin of 4.5 ps equalled the largest difference between
+       the stage's slack and sign-off's seen over all endpoints under 40 ps
+       (4.49 ps), with no headroom, and that largest difference had risen
+       from 2.06 to 4.49 ps between two layouts.
+     - major
+     - The margin is derived from the endpoints that the repair leaves near
+       it (stage slack under 15 ps), where the largest difference was 1.53
+       and 3.03 ps on two layouts. The margin is the larger plus the rise
+       between the layouts. ``make signoff`` compares the two on every
+       layout and fails when the difference there exceeds the margin.
+     - ``scripts/compare_slack.py`` in ``make signoff`` on run r7, and its
+       bad case (a 0 ps margin), which must fail
+   * - R24
+     - The ECO's repairs could resize a sliced register, which is firm at
+       its site. A wider cell would then overlap its locked neighbour or
+       leave its site.
+     - major
+     - The stage marks every firm cell untouchable before it repairs, and
+       the floorplan check on the final DEF checks each sliced register's
+       site.
+     - floorplan check and sign-off's slice sites on run r7
+   * - R25
+     - The stage counted its misses in mode ``func``, where ``scan_en`` is
+       held at 0, so slew and capacitance on the ``scan_en`` tree were not
+       counted or repaired.
+     - major
+     - The stage lifts the case on ``scan_en`` while it counts and repairs
+       slew and capacitance, as the global route stage does. Hold in mode
+       ``shift`` is not counted by the stage. Its worst paths are the scan
+       steps that mode ``func`` times too, and sign-off's worst shift hold
+       equals the functional one. Fanout has no limit in the Liberty or the
+       SDC.
+     - ECO stage counts and sign-off's electrical and slack checks in both
+       modes on run r7
+   * - R26
+     - The stage's setup repair could rebuild cones of logic, which the
+       ``frozen`` check's logic item refuses.
+     - minor
+     - Setup repair in the stage only sizes and buffers: pin swaps, the
+       logic rebuilds that come with them and gate cloning are off.
+     - sign-off's ``frozen`` check on run r7
+   * - R27
+     - The plan gave two hold targets for the repairs before routing, 0 ps
+       in the ECO section and 9 ps in the sizes section.
+     - minor
+     - The sizes section now gives the 0 ps target of release 1.2 and keeps
+       9 ps as release 1.1's.
+     - run r7 hold buffers by class (``make measure``)
 
 The following were checked and found sound: the negation of -2^23 with a
 negate bit and carry-in, the three-cycle forwarding depth, first-touch zero, a
 pair with i equal to j, a flush that starts on a zero in-flight count, 64 reads
 per bank on alternate cycles for a full box, chains split by domain, the pin
-counts on each edge, M6 crossings over the SRAMs and the SRAM read path.
+counts on each edge, M6 crossings over the SRAMs and the SRAM read path. For
+release 1.1's floorplan the same reading recomputed the core from 8,480 um2 of
+cells and the SRAMs at 56%, the 0.432 and 2.16 um grid of the core, the column
+and stack positions and band widths, the pin counts of each edge, and the
+totals of both cell tables, and found them consistent.
 
 Two points are noted without being faults. The kit's Verilog model of the
 SRAM has a single port, so the project keeps its own two-port model. Hold at

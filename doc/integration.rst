@@ -5,14 +5,15 @@ The FRE is delivered as one hard macro, ``fre``, which the node places four
 times. These notes give what the node's top level needs to place, connect,
 power and time it. The behaviour at the ports is in the interface
 specification, and the derivations behind the figures are in the plan. The
-figures are from run r6, the layout of release 1.1.
+figures are from run r7, the layout of release 1.2, whose outline, pins and
+supply straps are those of release 1.1.
 
 
 Views
 -----
 
 ``make handoff`` writes the hand-off set into ``build/fre/handoff/`` from the
-final database. Every file comes from the committed sources; none is kept in
+final database, which the finish stage writes from the ECO stage's. Every file comes from the committed sources; none is kept in
 the repository.
 
 .. list-table::
@@ -93,7 +94,7 @@ abstract of run r3's layout, whose long edges were 2.4% longer than release
 packet edges routed clean at 8.4 um, needed repair of 279 early violations
 at 6.3 um, and overflowed global routing at 5.4 um.
 
-The trial placement (``make trial``, run r6) read only the kit and the
+The trial placement (``make trial``, run r7) read only the kit and the
 hand-off LEF and Liberty, placed two copies in R0 and two in MY on this grid
 with one top M8 and M9 grid over the whole floor, and routed all 2,216 signal
 pins of the four copies to top pins with no router violation.
@@ -140,12 +141,14 @@ X + 2.808 has them at X + 0.756 + 10.8k, both on the top's VDD straps. The
 top's M8 straps follow the same pattern in y where they cross the blocks.
 The top places no M8 to M9 via over a block, since the block has its own.
 
-The block's static drop, with its M9 pins as ideal sources, is 1.40% (9.8 mV)
-on VDD and 1.33% on VSS on the signed-off workload (83.8 mW, 1.5 mW for each
-register file, run r6). The specification's 3% limit covers the block and the
-top together, since their drops add, so the node's grid has 1.60% of the
-supply (11.2 mV) for its path to the block's M9 pins. Power and drop rest on
-the register file's typical-only model and are estimates.
+The block's static drop, with its M9 pins as ideal sources, is 9.8 mV on
+VDD (1.40% of the 0.7 V supply of sign-off's drop analysis) on the
+signed-off workload (83.6 mW, 1.5 mW for each register file, run r7). The
+specification's 3% limit covers the block and the top together, since their
+drops add, and holds at SS, 0.63 V, where it is 18.9 mV. The node's grid
+therefore has 9.1 mV (1.44% of 0.63 V) for its path to the block's M9 pins.
+Power and drop rest on the register file's typical-only model and are
+estimates.
 
 
 Clocks, resets and timing
@@ -153,7 +156,7 @@ Clocks, resets and timing
 
 ``clk`` (1.125 GHz) and ``cfg_clk`` (250 MHz) are asynchronous to each other.
 Each has its own tree inside the block. The node balances its tree to the
-mean insertion delay at the block's registers (run r6):
+mean insertion delay at the block's registers (run r7):
 
 .. list-table::
    :header-rows: 1
@@ -163,10 +166,10 @@ mean insertion delay at the block's registers (run r6):
      - SS (ps)
      - FF (ps)
    * - ``clk``
-     - 280.7
-     - 150.9
+     - 281.3
+     - 151.3
    * - ``cfg_clk``
-     - 156.2
+     - 156.3
      - 83.2
 
 The port budgets (355 ps on the pair ports, 445 ps on the packet port, 2.0 ns
@@ -209,10 +212,10 @@ output.
 A full load takes 770 shift cycles. The tester must meet the shift mode's
 port budgets of the specification, 2.0 ns for ``scan_in`` setup and for
 ``scan_out`` valid, counted from the mean clock arrival above, with 0 hold.
-Shift setup has 7.4 ns of slack at SS on the chains inside the block (run r6).
+Shift setup has 7.4 ns of slack at SS on the chains inside the block (run r7).
 The chain order inside the block follows the clock tree's leaf nets and is
 written by the layout flow, so it changes with each layout; the order of
-release 1.1 is the one in its final netlist.
+release 1.2 is the one in its final netlist.
 
 
 Register files

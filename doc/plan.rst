@@ -301,6 +301,10 @@ the east band, which holds little beyond the compactor and output FIFO.
 The column now leaves 80% of the free width to the west, and the stack
 leaves 90% of the free height to the south, since the north edge has no
 pins and the north band of release 1.0 held only the logic of bank 3. The
+shares come from the trial layouts of run r6, not from the band cells, whose
+ratio of about 1.94 to 1 would give equal density at about 66% west. With
+65.5% west and the stack centred the routed design had 369,681 um of wire,
+and with 80% west and the stack to the south 358,474 um. The
 standard-cell area of the routed design in each band of the core is below
 (``make measure`` on the final DEF, taps aside, density over the rows that
 the SRAM keep-outs leave).
@@ -336,9 +340,30 @@ the SRAM keep-outs leave).
 
 The placer does not keep each band's cells when the column moves. It drew
 logic from the channels and the east band into the wider west band, so the
-two sides are at 55% and 40% rather than the 48.5% each that a fixed split
-of the cells foretold. The wire length fell by 6%, from 381,433 to
+two sides are at 55% and 40%. The wire length fell by 6%, from 381,433 to
 358,474 um.
+
+Release 1.2 keeps this outline. With hold repaired on the extracted design
+and the port registers' clocks brought together, the routed design has
+8,263 um2 of standard cells and 118 um2 of taps, 84 um2 fewer than release
+1.1, and fills 55.7% of the core (run r7). Sized as release 1.1 sizes it,
+for those 8,381 um2 with the SRAMs at 56%, the core would be two steps of
+0.432 um narrower, 112.32 x 168.48 um, on a die of 116.64 x 172.8 um
+(20,155.4 um2, 0.7% less). We laid that outline out in full (trial o1 of run
+r7). It routed clean and filled 56.2%, but it came out worse in every figure
+that the outline was meant to hold:
+
+- The cells grew to 8,276.7 um2 (47,098 cells), more than on the larger
+  core, because setup repair added 870 buffers, where it added none there.
+- The extracted setup slack at SS fell from +24.4 to +16.9 ps.
+- The tree builder left the core clock's ungated port registers 30 to 45 ps
+  later than the gated ones, and the port registers spread over 44.5 ps at
+  SS, against 17.9 ps on this outline. That is the spread that the port
+  register clocks of release 1.2 set out to close.
+
+No step was taken, and the die stays 117.504 x 172.8 um (20,304.7 um2). The
+project's goal in the sign-off configuration holds it there.
+
 
 RTL freeze
 ~~~~~~~~~~
@@ -358,7 +383,9 @@ The RTL is frozen at commit 641563d. The outline is fixed with it:
    * - core margin
      - 2.16 um on every side
    * - utilization at the routed database (run r1)
-     - 56.3% (8,904 um2 of cells and taps, 2,247 um2 of SRAMs)
+     - 56.3%, as the floorplan check counts it on the final DEF (every
+       placed cell, taps and port buffers included, about 9,016 um2, and
+       2,247 um2 of SRAMs)
 
 From here on an RTL change needs a reason from a report, a review or a failing
 test, and the reason goes into its commit and into ``runs/``.
@@ -367,11 +394,15 @@ One change has been made since: the common closing order was dropped from the
 tile tracker and the admission (design review R15), because it stopped
 traffic that the requirements allow. The outline stayed as it is; run r3
 rebuilt the design on it. Release 1.1 (run r6) shrank the outline to
-117.504 x 172.8 um with the RTL unchanged (see the floorplan above).
+117.504 x 172.8 um with the RTL unchanged (see the floorplan above), and the
+specification's limits were renewed with it: they now hold the die to at
+most 20,305 um2, the area of that outline. The pins keep their edges and
+their order, and the integration notes give their positions.
 
 The four banks stand in one column between the west inputs and the east
-output, so every bank is equally far from both, and the two long edges take
-the pair-result and packet pins.
+output, and the two long edges take the pair-result and packet pins. Since
+release 1.1 the column stands east of centre, so the banks lie about 60 um
+from the west edge and 15 um from the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -394,9 +425,9 @@ the pair-result and packet pins.
 
 In a bank tile the low SRAM ({y, x}) is mirrored with its pins east and the
 high SRAM (z) is not, so both data-pin edges face a channel of about 22 um.
-The channel holds about 300 um2 of cells (the slices, three adders, the select,
-the address pipeline and the SRAM-input delay cells), about 45% of its rows
-after the halos. The force operand and negate bit stay west of the low SRAM.
+The channel holds the slices, three adders, the select, the address pipeline
+and the SRAM-input delay cells, 335 to 433 um2 of cells and 50.6% to 65.4% of
+its rows after the halos in release 1.1 (run r6). The force operand and negate bit stay west of the low SRAM.
 RD, SUM, FWD1 and FWD2 (``rd_data_reg``, ``sum_reg``, ``fwd1_reg``,
 ``fwd2_reg``) stand in bit-order columns in the channel, RD beside
 ``rdata_out`` and SUM beside ``wdata_in``, placed and fixed by the slice
@@ -438,6 +469,25 @@ adds to the read path, and the channel keeps room for delay cells where skew is
 not enough. ``cfg_clk`` has a small tree in the south band. The port budgets
 count from the mean clock arrival at the registers, which the tree report
 gives to the node.
+
+An input-port register clocked later than that mean needs hold delay on its
+port path for the difference. The skid entries of the pair ports sit behind
+their entry clock gates, and the tree builder left them up to 8 ps later than
+the mean at FF. Once the tree is built, each clock gate above input-port
+registers is moved to the tree net and cell size (ICGx1 to ICGx5) that bring
+its registers' mean arrival nearest the clock's mean at the worse corner,
+within the clock slew limit. The gates keep the leaf nets that the tree
+builder gave them, and three of the four take ICGx2. The configuration
+clock's port registers lie within 5 ps of each other and are left alone.
+
+The mean arrival at the registers behind the three resized gates came 10 to
+11 ps earlier at SS and 3 to 5 ps earlier at FF (``make measure``, r6 against
+r7), and hold buffers on input-port paths fell from 842 to 405 together with
+the ECO stage. The 31 ungated port registers, which hang on leaf nets shared
+with other registers, still arrive 4 to 15 ps after the mean at SS. The
+spread over all 435 port registers of ``clk`` therefore fell only at FF,
+from 10.6 to 9.8 ps, and rose at SS from 14.1 to 17.9 ps. Sign-off's port
+skew went from 9.6 to 11.1 ps.
 
 Timing exceptions, each with its reason:
 
@@ -594,10 +644,15 @@ buffered pair's hold check. The repair also held a 15 ps margin for the
 step from estimated to extracted parasitics. Release 1.1 orders each chain by
 leaf clock net after the tree is built (89% of the pairs share a leaf) and
 repairs to 9 ps, just above the largest loss seen in that step on r5's
-layout (8.3 ps). Scan paths now hold 700 hold buffers, input ports 801 and
+layout (8.3 ps). Scan paths held 700 hold buffers, input ports 801 and
 SRAM inputs 178. The repair buffers of release 1.0 came almost all from the
 placer's own repair passes, made before its cells had settled, which are now
 left to the repair after placement (run r6).
+
+Release 1.2 repairs hold to 0 ps after the tree and after global route,
+with nothing padded beyond it, and the ECO stage repairs what extraction
+then shows to its own margin (see the closing section below). The hold
+buffers by class are in the run record of r7.
 
 We give the accumulate loop the allocation below at SS with 5% OCV, and keep
 the other half of the period for wire in the channel.
@@ -648,12 +703,14 @@ Static IR drop stays within 3% of each rail at the signed-off workload, with
 1.5 mW for each SRAM (estimate, typical view). SLVT cells are at most 32% of
 all cells, and LVT is unrestricted.
 
-The block's own drop, with its M9 pins as ideal sources, is 1.40% (9.8 mV)
-on VDD and 1.33% on VSS (run r6), with the M8 and M9 straps at a 10.8 um
-pitch for each net. It was 1.84% in release 1.0 (run r4). The drops of the
-block and of the node's grid add, so the node's grid has 1.60% (11.2 mV) of
-the supply for its path to the block's pins. Most of what is left lies in
-the M5 and M6 straps over the register files.
+The block's own drop, with its M9 pins as ideal sources, is 9.8 mV on VDD
+(runs r6 and r7), which sign-off reports as 1.40% of the 0.7 V supply of its
+analysis, with the M8 and M9 straps at a 10.8 um pitch for each net. It was
+1.84% in release 1.0 (run r4). The drops of the block and of the node's grid
+add, and the 3% limit at the signed-off corner, 0.63 V, is 18.9 mV. The
+node's grid therefore has 9.1 mV (1.44% of 0.63 V) for its path to the
+block's pins. Most of the block's drop lies in the M5 and M6 straps over the
+register files.
 
 Queue depth. A queue model with random banks, whole-pair admission and
 alternating priority gives these sustained figures without flushes.
@@ -748,6 +805,86 @@ Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
 SRAM arcs carry a 10% derate on their typical-only view.
 
 
+Closing on the routed design
+----------------------------
+
+The layout runs in stages, each with its own database: floorplan, slices,
+global placement, clock tree, global route, detailed route, ECO, finish
+(fill and final views) and hand-off. Setup is repaired at SS, and hold at SS
+and FF together, after the clock tree and again after global route, each time
+on estimated parasitics. These repairs aim hold at 0 ps and pad no endpoint
+that already meets it, and the ECO stage repairs what extraction shows.
+
+The ECO stage reads the routed database, extracts it with the kit's
+extraction rules and reads the parasitics at SS and FF, under the functional
+constraints with sign-off's uncertainties and derates. It counts the misses:
+hold endpoints under its hold margin at either corner, setup endpoints under
+its setup margin at SS, and slew and capacitance violations, with the case
+on ``scan_en`` lifted so that its tree counts too. When there are none, it
+passes the routed database on unchanged, byte for byte, and says so.
+
+Otherwise it runs rounds of repair, routing and extraction:
+
+- Hold is repaired at both corners, then setup, then slew and capacitance,
+  and hold once more, since the repairs after it can take hold slack away.
+  Hold repair adds delay only at the endpoints under the margin. No repair
+  moves a cell, setup repair only sizes and buffers, and it leaves out its
+  last steps, which may change the clock tree. The sliced registers are
+  untouchable.
+- Every cell that the repair did not add or resize is locked while the new
+  and resized cells are legalized, so nothing else moves.
+- A net loses its wires when it is new, when its pins changed, or when one
+  of its cells was added, resized or moved, and only those nets are routed
+  again, globally and then in detail. If the router stops on a pin that it
+  cannot reach, the nets that it names lose their wires too and the route
+  runs again, up to three times. That has not happened yet. The stage stops
+  unless detailed routing ends with no violation.
+- The design is extracted again and the misses are counted again. After the
+  second round the stage stops with an error if anything is still under a
+  margin.
+
+The stage lists the cells it inserted, removed and resized by repair and by
+cell, and the slack left at each corner. The finish and hand-off stages
+read its database.
+
+The margins follow from the difference between the stage's extracted slack
+and sign-off's, endpoint by endpoint, on the same layout
+(``scripts/compare_slack.py``). What matters for hold is the difference at
+the endpoints that the repair leaves near its margin, so it is taken over the
+endpoints whose slack at the stage is under 15 ps. Over all endpoints under
+40 ps it is larger, up to 5.55 ps at SS, but those endpoints kept at least
+34 ps at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layout
+     - FF hold, endpoints under 15 ps
+     - FF hold, largest difference
+     - SS setup, largest difference under 40 ps
+   * - r6 (release 1.1, no ECO)
+     - 240
+     - +1.53 ps
+     - +3.39 ps
+   * - r7 (release 1.2)
+     - 1,399
+     - +3.03 ps
+     - +6.04 ps
+
+No SS hold endpoint came under 15 ps. The hold margin is the larger
+difference, 3.03 ps, plus its rise between the two layouts, 1.50 ps, which
+gives 4.5 ps. ``make signoff`` compares the two on every layout and fails
+when the largest hold difference under 15 ps exceeds the margin. The setup
+margin is 6.1 ps, above the largest setup difference, which lies at the
+enables of the output FIFO's clock gates behind the ``pkt_ready`` input.
+
+Sign-off's ``frozen`` check holds the stage to what an ECO may change. Its
+start is the routed database before the stage, and it keeps the logic
+(only sizes, buffers and like changes may differ), the pins, their order on
+each edge, the outline and the clock tree.
+
+
 What is measured where
 ----------------------
 
@@ -769,7 +906,7 @@ What is measured where
      - 41,129 cells, 11,838 flops, 5.9% SLVT, depth 16
    * - channel density and global-route overflow
      - floorplan check after the first placement
-     - utilization 54.7% placed (p5); routed global overflow 34 edges over the derated capacity, none short of tracks (r1); per-channel density not reported
+     - utilization 54.7% placed (p5); routed global overflow 34 edges over the derated capacity, none short of tracks (r1); band and channel densities by ``make measure`` (r6, r7)
    * - admission slack
      - placed timing report
      - 540 ps arrival (run p5)
@@ -780,4 +917,6 @@ What is measured where
        IR drop 2.57%, DRC and LVS clean; run r5, release 1.0, after the
        supply grid change: setup +38.1 ps, hold +12.3 ps, IR drop 1.84%,
        DRC and LVS clean; run r6, release 1.1 on the smaller outline: setup
-       +29.5 ps, hold +9.2 ps, IR drop 1.40%, DRC and LVS clean
+       +29.5 ps, hold +9.2 ps, IR drop 1.40%, DRC and LVS clean; run r7,
+       release 1.2 with the ECO stage: setup +19.2 ps, hold +3.4 ps, IR drop
+       1.40%, DRC and LVS clean

@@ -1,6 +1,39 @@
 Kniphofia-FRE release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the same function as release 1.1, on the same outline,
+closed on extracted parasitics. The RTL, ``QUEUE_DEPTH`` (16), the ports,
+the pin sides, the timing targets and the testbench are unchanged. Release
+1.2 is named by its commit in the README, as the releases before it are.
+Run r7 rebuilt it in a fresh clone with ``make signoff``, which ended in
+SIGNOFF PASS with the locked limits and the record compared, and
+``signoff run --release`` then passed on the same build.
+
+It changes:
+
+- the flow, which now has an ECO stage between detailed routing and the
+  finish. It repairs hold, setup, slew and capacitance on the extracted
+  design, routes the change incrementally and passes the database on
+  unchanged when nothing misses. Sign-off's ``frozen`` check holds it to
+  sizes and buffers, with the logic, pins, outline and clock tree kept.
+- the hold repair before routing, which now aims at 0 ps with nothing
+  padded, leaving the ECO stage a 4.5 ps margin on the extracted design.
+  The hold buffers fell from 1,865 to 482.
+- the clock of the pair ports' skid-entry registers, whose gates are sized
+  to bring the registers' arrival to the core clock's mean. With the ECO
+  stage, the hold buffers on input-port paths fell from 842 to 405.
+- the standard cells, 8,262.6 um2 against 8,347.0, and the utilization,
+  55.7% of the same core
+- the integration facts that follow the layout: the clock insertion delays
+  and the block's drop, now stated in mV with the node's share taken
+  against 0.63 V
+
+The hand-off set is written from the ECO stage's database, and the trial
+placement is made as before. What stays open is listed in the README.
+
 Release 1.1
 -----------
 

@@ -132,3 +132,13 @@ design, from the LEF sizes.
      - 0 (router); 0 (DRC deck)
      - 8,347 cells, 2,247 SRAMs (56.2%)
      - ``r6_area_recovery.rst``
+   * - r7
+     - release 1.2: ECO stage on the routed design; whole sign-off, then ``--release``
+     - 16
+     - +19.2 (sign-off, func SS)
+     - 0
+     - +3.4 (sign-off, func FF)
+     - 5 edges over the derated capacity after repair, none short of tracks
+     - 0 (router, also after the ECO); 0 (DRC deck)
+     - 8,263 cells, 2,247 SRAMs (55.7%)
+     - ``r7_eco_stage.rst``

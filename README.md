@@ -9,61 +9,60 @@ packet port while the other box goes on accumulating. A register port on its
 own 250 MHz clock holds destination IDs, box sizes, tile counts and counters.
 The node places four copies of the macro.
 
-![Routed fre, run r6](doc/figures/fre_final.png)
+![Routed fre, run r7](doc/figures/fre_final.png)
 
-The picture is the routed design of run r6 with its signal and clock wires
+The picture is the routed design of run r7 with its signal and clock wires
 (supply nets and cells hidden), drawn by `make figures`: the four bank tiles
 stand in a column east of centre and near the north edge, each a mirrored
 low SRAM and a high SRAM with the bit-sliced RD, SUM, FWD1 and FWD2
 registers in the channel between them; the pair-result pins are on the west
 edge, the packet pins on the east edge.
 
-**Signed off, release 1.1.** Release 1.1 recovers area on a smaller outline
-with the same function: the die is 117.504 x 172.8 um (20,304.7 um2), 4.5%
-less than release 1.0, with 560 um2 less of standard cells, mostly hold and
-repair buffers (`runs/r6_area_recovery.rst`). The RTL was frozen at commit
-641563d and changed once after that, when the common closing order of the
-two ports was dropped (design review R15); release 1.1 leaves it unchanged.
-Release 1.1 is commit 25cd53e. Run r6's release run, `make signoff` in a
-fresh clone of that commit with an empty build folder and the locked limits
-beside it, rebuilt the design from synthesis to GDS and ended in `SIGNOFF
-PASS fre: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`, with lock and record compared. `signoff run --release` then
-passed on the same build, and the project's own checks, the trial placement
-of the abstract and the layout measurements passed (excerpts in
-`runs/r6_area_recovery.rst`). What each release holds is in
-`doc/release_notes.rst`, and the hand-off views are described in
-`doc/integration.rst`.
+**Signed off, release 1.2.** Release 1.2 closes the same design on
+extracted parasitics. The layout flow has an ECO stage between detailed
+routing and the finish, which repairs hold, setup, slew and capacitance on
+the extracted design and routes the change incrementally, so the repairs
+before routing no longer keep a margin for the step to extraction. The hold
+buffers fell from 1,865 to 482 and the standard cells from 8,347.0 to
+8,262.6 um2, on release 1.1's outline (`runs/r7_eco_stage.rst`). The RTL
+was frozen at commit 641563d and changed once after that, when the common
+closing order of the two ports was dropped (design review R15); release 1.2
+leaves it unchanged. The release commit and its release run are named in
+`runs/r7_eco_stage.rst`: `make signoff` in a fresh clone with an empty build
+folder and the locked limits beside it, then `signoff run --release` on the
+same build. What each release holds is in `doc/release_notes.rst`, and the
+hand-off views are described in `doc/integration.rst`.
 
-Release 1.0 is commit f6057eb, and a clone of that commit still rebuilds
-it: its final DEF from `make final` is byte for byte run r5's (checked in
-run r6). The repository holds no tags, so releases are named by
-their commits.
+Release 1.1 is commit 25cd53e and release 1.0 is commit f6057eb. A clone of
+either still rebuilds it: its final DEF from `make final` is byte for byte
+that of its release run (1.1 checked in run r7, 1.0 in run r6). The
+repository holds no tags, so releases are named by their commits.
 
 ## Targets and results
 
-Figures are from run r6 unless the run column says otherwise. SRAM figures
-rest on the register file's typical-only view and are estimates.
+Release 1.2's figures are from run r7 and release 1.1's from run r6. SRAM
+figures rest on the register file's typical-only view and are estimates.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Release 1.2 (r7) | Release 1.1 (r6) |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +29.5 ps at SS, +143.0 at TT, +207.7 at FF | r6 |
-| Configuration clock | 250 MHz, asynchronous | met (the setup slack above is the worst of both clocks) | r6 |
-| Scan shift | 100 MHz, 16 chains | shift setup +7,404 ps at SS; all 16 chains shift in simulation | r6 |
-| Hold at SS and FF | 8 ps uncertainty | +9.2 ps at FF, +26.1 ps at SS | r6 |
-| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | sdc, constrained and clocks checks pass; port skew 9.6 ps | r6 |
-| Sustained throughput | at least 1.6 pairs per cycle | 1.809 at QUEUE_DEPTH 16 (workload run) | r6, s3 |
-| Full-box flush | 128 cycles plus latency | 128 flits on consecutive cycles, the first 15 to 16 cycles after the closing pair | bench `fullflush` |
-| Commit bound | at most 8 cycles, uncontended | committed at E7; the RTL assertions hold in every run | bench |
-| Utilization | 56% in a rectangle of about 3:2 | 56.2% routed; die 117.504 x 172.8 um (20,304.7 um2), core 113.184 x 168.48 um (1.49 to 1) | r6 |
-| SLVT share | at most 32% of cells | 2.5% of the final netlist | r6 |
-| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.40% (9.8 mV) on the workload, 83.8 mW | r6 |
-| Sliced registers | at their scripted sites in the routed database | 1,536 of 1,536 | r6, floorplan check |
-| DRC, LVS, routing | clean | no DRC marker beyond a stock block's, LVS passes, 0 router violations | r6 |
-| Equivalence, crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 260 crossings in 3 schemes | r6 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% and 100% | r6 |
-| Cells | at most 100,000; about 50,000 placed estimated | 41,474 synthesized, 47,682 placed at the routed database, at `QUEUE_DEPTH` 16, the top of the accepted range | r6 |
-| Hand-off | views that a top can place four times | trial placement of two R0 and two MY copies routes all 2,216 pins with no violation; stand-alone constraints match the block's port slacks within 1 ps | r6 |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +19.2 ps at SS, +140.5 at TT, +205.2 at FF | +29.5, +143.0, +207.7 ps |
+| Configuration clock | 250 MHz, asynchronous | met (the setup slack above is the worst of both clocks) | met |
+| Scan shift | 100 MHz, 16 chains | shift setup +7,399 ps at SS; all 16 chains shift in simulation | +7,404 ps; all chains shift |
+| Hold at SS and FF | 8 ps uncertainty | +3.4 ps at FF, +15.0 ps at SS | +9.2 ps at FF, +26.1 ps at SS |
+| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | sdc, constrained and clocks checks pass; port skew 11.1 ps | pass; port skew 9.6 ps |
+| Sustained throughput | at least 1.6 pairs per cycle | 1.809 at QUEUE_DEPTH 16 (workload run) | 1.809 |
+| Full-box flush | 128 cycles plus latency | 128 flits on consecutive cycles, the first 15 to 16 cycles after the closing pair (bench `fullflush`) | same |
+| Commit bound | at most 8 cycles, uncontended | committed at E7; the RTL assertions hold in every run | same |
+| Utilization | 56% in a rectangle of about 3:2 | 55.7% routed; die 117.504 x 172.8 um (20,304.7 um2), core 113.184 x 168.48 um (1.49 to 1) | 56.2%, same outline |
+| SLVT share | at most 32% of cells | 3.3% of the final netlist | 2.5% |
+| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.40% (9.8 mV) on the workload, 83.6 mW | 1.40% (9.8 mV), 83.8 mW |
+| Sliced registers | at their scripted sites in the routed database | 1,536 of 1,536 | 1,536 of 1,536 |
+| DRC, LVS, routing | clean | no DRC marker beyond a stock block's, LVS passes, 0 router violations | same |
+| Equivalence, crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 260 crossings in 3 schemes | same |
+| ECO stage | only sizes and buffers after routing | 47 hold buffers inserted, 2 resized, 98 nets routed again; `frozen` passes | no ECO stage |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% and 100% | same |
+| Cells | at most 100,000; about 50,000 placed estimated | 41,474 synthesized, 45,961 placed at the routed database, at `QUEUE_DEPTH` 16, the top of the accepted range | 41,474 and 47,682 |
+| Hand-off | views that a top can place four times | trial placement of two R0 and two MY copies routes all 2,216 pins with no violation; stand-alone constraints match the block's port slacks within 1 ps | same |
 
 The runs are listed in `runs/runs.rst`, with a record of each one that decided
 something; `runs/signoff.csv` holds the main figures for sign-off's record
@@ -112,7 +111,7 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## What is open
 
-- Three of the 30 mutants in sign-off's draw survive (runs r3, r5 and r6), and
+- Three of the 30 mutants in sign-off's draw survive (runs r3, r5, r6 and r7), and
   none has a test that catches it. Two are clocked on the falling edge: bank
   2's queue entry 8, which is never read within half a cycle of its load,
   and bank 2's low SRAM write, whose word is never read in the same cycle
@@ -135,12 +134,22 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   and M9 grid was checked for connection and by the router, not by a rule
   deck.
 - Sign-off's DRC deck runs on its own sample of windows, 44 of the die's
-  216 in run r6.
+  216 in run r7.
 - The hold-buffer classes and cell groups of `make measure` rest on the
   repairs' instance names.
-- Hold is repaired before detailed routing, with a 9 ps margin for the step
-  to extracted parasitics; there is no hold repair on the routed design. 603
-  of the 700 hold buffers on scan paths stand only for that margin, and the
-  buffers on input-port paths rose from 455 to 801 in release 1.1, only
-  partly traced to the clock arrival at the skid-buffer registers
-  (`runs/r6_area_recovery.rst`).
+- The ECO stage has not yet met a router stop on a pin without access, so
+  its recovery from that (removing the named nets' wires and routing again)
+  has not run. Its hold margin rests on the difference between its own
+  extraction and sign-off's on two layouts (r6 and r7), which `make signoff`
+  checks again on every layout. It counts no hold miss of mode `shift`,
+  whose worst paths mode `func` times too.
+- The 31 ungated registers behind the core clock's input ports arrive 4 to
+  15 ps after the mean at SS, so the spread of the port registers' clock
+  rose from 14.1 to 17.9 ps at SS (it fell from 10.6 to 9.8 ps at FF), and
+  sign-off's port skew rose from 9.6 to 11.1 ps. The ECO stage's hold buffer
+  on `pkt_ready` took 10 ps of setup from the packet port's clock-gate
+  enables, now the worst setup paths (+19.2 ps).
+- The routed design fills 55.7% of the core, under the 56% target, on
+  release 1.1's outline. The outline that the sizing rule gives (116.64 x
+  172.8 um) was laid out and came out worse in cells, setup and port clock
+  spread (plan, Floorplan), so it was not taken.
