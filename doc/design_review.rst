@@ -309,7 +309,8 @@ run r7. Each was fixed in the plan, the flow or both, and run r7 covers it.
      - The stage marks every firm cell untouchable before it repairs, and
        the floorplan check on the final DEF checks each sliced register's
        site.
-     - floorplan check and sign-off's slice sites on run r7
+     - floorplan check on the final DEF of run r7 (each sliced register's
+       site, orientation and fixed status, 1,536 of 1,536)
    * - R25
      - The stage counted its misses in mode ``func``, where ``scan_en`` is
        held at 0, so slew and capacitance on the ``scan_en`` tree were not

@@ -852,8 +852,9 @@ and sign-off's, endpoint by endpoint, on the same layout
 (``scripts/compare_slack.py``). What matters for hold is the difference at
 the endpoints that the repair leaves near its margin, so it is taken over the
 endpoints whose slack at the stage is under 15 ps. Over all endpoints under
-40 ps it is larger, up to 5.55 ps at SS, but those endpoints kept at least
-34 ps at sign-off.
+40 ps it is larger, up to 5.55 ps at SS and 3.81 ps at FF on r7, but every
+endpoint whose difference exceeded 3.03 ps kept at least 13.6 ps at
+sign-off.
 
 .. list-table::
    :header-rows: 1

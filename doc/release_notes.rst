@@ -7,7 +7,7 @@ Release 1.2
 Release 1.2 is the same function as release 1.1, on the same outline,
 closed on extracted parasitics. The RTL, ``QUEUE_DEPTH`` (16), the ports,
 the pin sides, the timing targets and the testbench are unchanged. Release
-1.2 is named by its commit in the README, as the releases before it are.
+1.2 is commit bd98e17, named by its commit as the releases before it are.
 Run r7 rebuilt it in a fresh clone with ``make signoff``, which ended in
 SIGNOFF PASS with the locked limits and the record compared, and
 ``signoff run --release`` then passed on the same build.

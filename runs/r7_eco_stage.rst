@@ -87,8 +87,9 @@ ps)::
                                hold   ff        15      1399     3.03     0.30    -4.24
                                hold   ff        40     14138     3.81     0.57   -16.25
 
-The difference grows with the slack, and the largest ones under 40 ps lie
-on endpoints that keep 30 ps and more at sign-off. The margin of the hold
+The difference grows with the slack. On r7 every endpoint whose
+difference exceeded 3.03 ps kept at least 13.6 ps at sign-off (25.7 ps at
+SS). The margin of the hold
 repair must cover the endpoints that it leaves near the margin, so it is
 taken under 15 ps: 3.03 ps on r7, 1.53 ps on r6. The hold margin is the
 larger plus the rise between the two layouts, 3.03 + 1.50 = 4.5 ps. An
@@ -308,35 +309,49 @@ Here it needed neither, but the slew buffers are larger (286.7 um2 for 1,822
 against 226.1 um2 for 1,771), which the repair's choice of sizes on the new
 placement gives; we did not trace it further.
 
-Stage times on four layout threads (seconds):
+Stage times of the two release runs on four layout threads (seconds):
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - r6 release run
-     - r7, trial e4
-   * - clock tree
-     - 272
-     - 296 (259 in a second run)
-   * - global route
-     - 23
-     - 26
-   * - detailed route
-     - 30
-     - 35
-   * - ECO
-     - no stage
-     - 31
-   * - finish
+     - r6
+     - r7
+   * - synthesis
+     - 22
+     - 20
+   * - floorplan and slices
      - 5
      - 6
+   * - global placement
+     - 50
+     - 45
+   * - clock tree
+     - 272
+     - 296
+   * - global route
+     - 23
+     - 24
+   * - detailed route
+     - 30
+     - 30
+   * - ECO
+     - no stage
+     - 30
+   * - finish
+     - 5
+     - 5
    * - GDS merge
      - 66
-     - 52
+     - 54
+   * - hand-off views and constraints checks
+     - 44
+     - 43
+   * - ``make signoff`` in all
+     - 40 minutes
+     - 40 minutes
 
 The clock tree stage takes about 40 seconds more for the port clocks.
-Synthesis, floorplan, slices and placement are unchanged.
 
 
 Sign-off on trial e4
@@ -356,6 +371,72 @@ passed (5 of 5), and ``goals`` passed with the locked die limit and the
 project's own goal.
 
 
+Release run
+-----------
+
+Release 1.2 is commit bd98e17. Its release run was made in a fresh clone of
+that commit with an empty build folder, placed as CI places its clone, so
+that the locked limits lay beside it. ``make signoff SIGNOFF_JOBS=8``
+rebuilt the design from synthesis to GDS on four layout threads, wrote the
+hand-off views and checked the stand-alone constraints, and ran the whole
+sign-off, the slack comparison, the project's own checks, the trial
+placement and the measurements. It took 40 minutes and exited 0. The final
+DEF is byte for byte the one of trial e4, so the figures above hold for the
+release. ``signoff run signoff/fre.toml --release`` then ran on the same build in
+25 minutes and ended in ``SIGNOFF PASS fre: 30 passed; not applicable:
+antenna, rebuilt, levels, faults``, with nothing open and the same figures.
+
+The check lines of the ``make signoff`` run::
+
+  signoff 1.6d: fre (block, asap7); logs in build/signoff/fre
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  placement    4 of 4 items passed, 63 s
+  PASS  grid         7 of 7 items passed, 69 s
+  PASS  macros       7 of 7 items passed, 85 s
+  PASS  size         2 of 2 items passed, 91 s
+  PASS  structure    7 of 7 items passed, 104 s
+  PASS  design       14 of 14 items passed, 128 s
+  PASS  frozen       5 of 5 items passed, 292 s
+  PASS  coverage     3 of 3 items passed, 348 s
+  PASS  parasitics   3 of 3 items passed, 375 s
+  PASS  electrical   13 of 13 items passed, 376 s
+  PASS  slack        36 of 36 items passed, 381 s
+  PASS  corners      11 of 11 items passed, 383 s
+  PASS  crossings    5 of 5 items passed, 426 s
+  PASS  lvs          7 of 7 items passed, 446 s
+  PASS  equiv        6 of 6 items passed, 460 s
+  PASS  rtl          6 of 6 items passed, 667 s
+  PASS  routing      6 of 6 items passed, 751 s
+  PASS  bench        16 of 16 items passed, 1011 s
+  PASS  gatesim      24 of 24 items passed, 1345 s
+  PASS  drc          3 of 3 items passed, 1415 s
+  PASS  power        4 of 4 items passed, 1502 s
+  PASS  mutants      2 of 2 items passed, 1539 s
+  PASS  ir           2 of 2 items passed, 1624 s
+  PASS  exceptions   3 of 3 items passed, 1682 s
+  PASS  constrained  19 of 19 items passed, 1682 s
+  PASS  clocks       16 of 16 items passed, 1683 s
+  PASS  sdc          21 of 21 items passed, 1684 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS fre: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own checks in the same run::
+
+  slack comparison: largest hold difference under 15 ps 3.03 ps, within the
+    4.50 ps margin; the bad case (a 0 ps margin) failed, as it must
+  hand-off constraints, ss and ff: plain delays, nothing unconstrained, every
+    constraint matches, 554 ports' slacks within 1 ps (worst 0.001 ps at
+    both corners); both bad cases failed, as they must
+  scan shift on the final netlist with the reordered chains: passed
+    (16 chains, 11,835 flops); both bad cases failed, as they must
+  reset check: RTL passed; final netlist passed; the bad case failed, as it must
+  trial: PASS (6 of 6 criteria met); the bad case failed, as it must
+  measure: passed; the bad case failed, as it must
+  floorplan check on the final DEF: 13 passed, 0 failed
+  SLVT share of the final netlist: 3.3% (1,495 cells), limit 32%
+
+
 Testbench
 ---------
 
@@ -364,12 +445,14 @@ no fault in the bench, so ``tb/pending`` holds no row and is not in the
 repository.
 
 
-Release 1.1
------------
+Releases 1.0 and 1.1
+--------------------
 
-Release 1.1 stays buildable from commit 25cd53e. ``make final`` in a fresh
-clone of that commit, with an empty build folder, rebuilt it from synthesis
-in 7 minutes, and its final DEF is byte for byte r6's.
+Both stay buildable from their commits. ``make final`` in a fresh clone of
+25cd53e, with an empty build folder, rebuilt release 1.1 from synthesis in
+7 minutes, and its final DEF is byte for byte r6's. The same in a clone of
+f6057eb rebuilt release 1.0 in 7 minutes, with a final DEF byte for byte
+r5's.
 
 
 Not checked by this run

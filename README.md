@@ -18,24 +18,29 @@ low SRAM and a high SRAM with the bit-sliced RD, SUM, FWD1 and FWD2
 registers in the channel between them; the pair-result pins are on the west
 edge, the packet pins on the east edge.
 
-**Signed off, release 1.2.** Release 1.2 closes the same design on
-extracted parasitics. The layout flow has an ECO stage between detailed
-routing and the finish, which repairs hold, setup, slew and capacitance on
-the extracted design and routes the change incrementally, so the repairs
-before routing no longer keep a margin for the step to extraction. The hold
-buffers fell from 1,865 to 482 and the standard cells from 8,347.0 to
-8,262.6 um2, on release 1.1's outline (`runs/r7_eco_stage.rst`). The RTL
-was frozen at commit 641563d and changed once after that, when the common
-closing order of the two ports was dropped (design review R15); release 1.2
-leaves it unchanged. The release commit and its release run are named in
-`runs/r7_eco_stage.rst`: `make signoff` in a fresh clone with an empty build
-folder and the locked limits beside it, then `signoff run --release` on the
-same build. What each release holds is in `doc/release_notes.rst`, and the
-hand-off views are described in `doc/integration.rst`.
+**Signed off, release 1.2.** Release 1.2 closes the same design on extracted
+parasitics. The layout flow has an ECO stage between detailed routing and
+the finish, which repairs hold, setup, slew and capacitance on the extracted
+design and routes the change incrementally, so the repairs before routing no
+longer keep a margin for the step to extraction. The hold buffers fell from
+1,865 to 482 and the standard cells from 8,347.0 to 8,262.6 um2, on release
+1.1's outline (`runs/r7_eco_stage.rst`). The RTL was frozen at commit
+641563d and changed once after that, when the common closing order of the
+two ports was dropped (design review R15); release 1.2 leaves it unchanged.
+Release 1.2 is commit bd98e17. Run r7's release run, `make signoff` in a
+fresh clone of that commit with an empty build folder and the locked limits
+beside it, rebuilt the design from synthesis to GDS and ended in `SIGNOFF
+PASS fre: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with
+lock, frozen and record compared. `signoff run --release` then passed on the
+same build with nothing open. The project's own checks, the slack
+comparison, the trial placement of the abstract and the layout measurements
+passed (excerpts in `runs/r7_eco_stage.rst`). What each release holds is in
+`doc/release_notes.rst`, and the hand-off views are described in
+`doc/integration.rst`.
 
 Release 1.1 is commit 25cd53e and release 1.0 is commit f6057eb. A clone of
 either still rebuilds it: its final DEF from `make final` is byte for byte
-that of its release run (1.1 checked in run r7, 1.0 in run r6). The
+that of its release run (both checked in run r7). The
 repository holds no tags, so releases are named by their commits.
 
 ## Targets and results
