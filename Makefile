@@ -20,6 +20,17 @@ SIGNOFF_SDC_DIR := /opt/signoff
 CLOCK_PORTS := clk cfg_clk
 SCAN_ENABLE_PORT := scan_en
 SCAN_OUT_PORT := scan_out
+DESIGN_JSON := design.json
+
+# FUNCTIONAL ECOS
+# An ECO builds in a folder of its own, from the release's final layout and a patched copy of the sources that
+# its make include describes: make ECO=eco1 TARGET. Without ECO, make builds the release.
+RELEASE_BUILD := build/$(TOP)
+ECOS := eco1
+ECO :=
+ifneq ($(ECO),)
+include eco/$(ECO).mk
+endif
 
 # KIT
 
@@ -38,6 +49,8 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+SIGNOFF_NAME := $(notdir $(BUILD))
 
 # Weak cells that the platform bars, and every flop without a scan twin: the layout swaps DFFHQN for SDFH after
 # the floorplan, so DFFHQx4, negative-edge and reset flops, latches and the scan flops themselves stay out.
@@ -73,6 +86,25 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP)_synth.v
 
 synth: $(SYNTH_NETLIST)
+
+ifneq ($(ECO),)
+# The patched copy of the sources, redone when a source, a patch or the script changes.
+ECO_COPIED := design.json $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+    print(" ".join(d["files"] + d["bench"]["files"] + [d["spec"], d["model"]]))')
+
+$(BUILD)/source.sha256: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO_COPIED) $(ECO_PATCHES) scripts/eco_source.py
+
+$(DESIGN_JSON): $(BUILD)/source.sha256
+	@echo "sources of $(ECO): $(ECO_PATCHES)"
+	@python3 scripts/eco_source.py --out $(ECO_SOURCE) $(addprefix --patch ,$(ECO_PATCHES)) > $(BUILD)/source.log \
+	    || { cat $(BUILD)/source.log; exit 1; }
+
+$(RTL_FILES): $(DESIGN_JSON) ;
+
+$(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON)
+endif
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_IMPLEMENT) $(SYNTH_SCRIPT) \
@@ -190,8 +222,57 @@ $(ROUTE_DB) $(ROUTE_DEF) &: $(ROUTE_DIR)/inputs.sha256
 	@$(call logged,$(ROUTE_DIR)/detailed_route.log, \
 	    $(ROUTE_ENV) FRE_INPUT=$(GROUTE_DB) FRE_OUTPUT=$(ROUTE_DIR) $(LAYOUT) flow/detailed_route.tcl)
 
+# FUNCTIONAL PATCH
+# The changed registers' cones from the patched synthesis go into the release's final database, and the new
+# registers join the scan chains. The release is built first, by a make of its own.
+RELEASE_SYNTH_DIR := $(RELEASE_BUILD)/synth
+RELEASE_FINAL_DB := $(RELEASE_BUILD)/final/$(TOP)_final.odb
+RELEASE_FINAL_DEF := $(RELEASE_BUILD)/final/$(TOP).def
+RELEASE_CHAINS := $(RELEASE_BUILD)/cts/scan_chains.txt
+PATCH_DIR := $(BUILD)/patch
+PATCH_CONES := $(PATCH_DIR)/cones.tcl
+PATCH_DB := $(PATCH_DIR)/$(TOP)_patch.odb
+PATCH_CHAINS := $(PATCH_DIR)/scan_chains.txt
+PATCH_INPUTS := $(call flow_sources,flow/functional_patch.tcl)
+
+.PHONY: release patch
+
+ifneq ($(ECO),)
+release:
+	@$(MAKE) --no-print-directory ECO= BUILD=$(RELEASE_BUILD) final
+
+$(RELEASE_FINAL_DEF): release ;
+
+patch: $(PATCH_DB)
+
+$(PATCH_DIR)/cones.sha256: $(SYNTH_NETLIST) release FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(RELEASE_SYNTH_DIR)/$(TOP)_synth.v $(RELEASE_SYNTH_DIR)/registers.tsv $(SYNTH_NETLIST) \
+	    $(SYNTH_DIR)/registers.tsv scripts/eco_cones.py --text '$(LIB_FILES)'
+
+$(PATCH_CONES): $(PATCH_DIR)/cones.sha256
+	@echo "cones of the changed registers"
+	@python3 scripts/eco_cones.py --old-netlist $(RELEASE_SYNTH_DIR)/$(TOP)_synth.v \
+	    --old-registers $(RELEASE_SYNTH_DIR)/registers.tsv --new-netlist $(SYNTH_NETLIST) \
+	    --new-registers $(SYNTH_DIR)/registers.tsv $(addprefix --lib ,$(LIB_FILES)) --prefix $(ECO) \
+	    --report $(PATCH_DIR)/cones.txt --patch $@
+
+$(PATCH_DIR)/inputs.sha256: $(PATCH_CONES) release FORCE
+	@$(STAMP) $@ $(RELEASE_FINAL_DB) $(RELEASE_CHAINS) $(PATCH_CONES) $(PATCH_INPUTS) --text '$(LAYOUT_VERSION)'
+
+$(PATCH_DB) $(PATCH_CHAINS) &: $(PATCH_DIR)/inputs.sha256
+	@echo "functional patch"
+	@$(call logged,$(PATCH_DIR)/patch.log, \
+	    FRE_THREADS=$(THREADS) FRE_INPUT=$(RELEASE_FINAL_DB) FRE_PATCH=$(PATCH_CONES) FRE_CHAINS=$(RELEASE_CHAINS) \
+	    FRE_OUTPUT=$(PATCH_DIR) $(LAYOUT) flow/functional_patch.tcl)
+	@grep -E "^(cells|nets|router)" $(PATCH_DIR)/reports/patch_changes.rpt
+endif
+
+# TIMING ECO
 # Timing repair on the routed design with extracted parasitics; when nothing misses, it passes the routed
-# database on unchanged.
+# database on unchanged. In an ECO's build it repairs the patched database. A copy keeps its input's date, so the
+# results are touched to stay newer than the stamp.
+ECO_INPUT := $(if $(ECO),$(PATCH_DB),$(ROUTE_DB))
 ECO_DIR := $(BUILD)/eco
 ECO_DB := $(ECO_DIR)/$(TOP)_eco.odb
 ECO_SPEF := $(ECO_DIR)/$(TOP)_eco.spef
@@ -199,15 +280,16 @@ ECO_INPUTS := $(call flow_sources,flow/eco.tcl)
 
 eco: $(ECO_DB)
 
-$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ $(ROUTE_DB) $(SDC_FUNC) $(ECO_INPUTS) $(LAYOUT_HOOKS) --text '$(LAYOUT_VERSION)'
+$(ECO_DIR)/inputs.sha256: $(ECO_INPUT) FORCE
+	@$(STAMP) $@ $(ECO_INPUT) $(SDC_FUNC) $(ECO_INPUTS) $(LAYOUT_HOOKS) --text '$(LAYOUT_VERSION)'
 
 $(ECO_DB) $(ECO_SPEF) &: $(ECO_DIR)/inputs.sha256
 	@echo "ECO"
 	@$(call logged,$(ECO_DIR)/eco.log, \
-	    $(ROUTE_ENV) FRE_INPUT=$(ROUTE_DB) FRE_OUTPUT=$(ECO_DIR) $(LAYOUT) flow/eco.tcl)
+	    $(ROUTE_ENV) FRE_INPUT=$(ECO_INPUT) FRE_OUTPUT=$(ECO_DIR) $(LAYOUT) flow/eco.tcl)
 	@$(call sdc_matched,$(ECO_DIR)/eco.log)
 	@grep -E "^(misses|left|ECO):" $(ECO_DIR)/reports/eco_changes.rpt
+	@touch $(ECO_DB) $(ECO_SPEF)
 
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(TOP)_final.odb
@@ -306,7 +388,7 @@ $(HANDOFF_DIR)/run/sdc_%.checked: $(HANDOFF_DIR)/$(TOP)_%.sdc flow/handoff_sdc_c
 # Four copies of the abstract on a trial floor, two of them mirrored, with a top grid on their supply pins and
 # every signal pin routed to a top pin. It reads the kit and copies of the hand-off views alone. The bad case
 # moves one copy off the tracks and another off the supply strap period, and the trial must fail on it.
-TRIAL_DIR := build/trial
+TRIAL_DIR := $(if $(ECO),$(BUILD)/trial,build/trial)
 TRIAL_VIEWS := $(addprefix $(TRIAL_DIR)/views/,$(notdir $(HANDOFF_LEF) $(HANDOFF_SLOW_LIB) $(HANDOFF_FAST_LIB)))
 TRIAL_ENV = FRE_TRIAL_VIEWS=$(TRIAL_DIR)/views FRE_THREADS=$(THREADS)
 TRIAL_CASE := tests/cases/trial_off_grid.tcl
@@ -373,28 +455,37 @@ check: $(PLACE_DEF) $(SLICES_DB)
 # Scan shift through every chain at 100 MHz and the four-state reset run, on the RTL and on a netlist with scan,
 # each followed by its bad case, which must fail. OWN_NETLIST is the placed netlist in CI, with the chains of
 # placement, and the final one at sign-off, with the chains as the clock tree stage reordered them.
-OWN_DIR := build/own_checks
-OWN_NETLIST := $(PLACE_NETLIST)
-SCAN_CHAINS := $(PLACE_CHAINS)
-FINAL_CHAINS := $(CTS_DIR)/scan_chains.txt
+OWN_DIR := $(if $(ECO),$(BUILD)/own_checks,build/own_checks)
+OWN_NETLIST := $(if $(ECO),$(FINAL_NETLIST),$(PLACE_NETLIST))
+SCAN_CHAINS := $(if $(ECO),$(PATCH_CHAINS),$(PLACE_CHAINS))
+CONES_CASE := tests/cases/eco_cones_read_bit.patch
+FINAL_CHAINS := $(if $(ECO),$(PATCH_CHAINS),$(CTS_DIR)/scan_chains.txt)
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator '$(SIM_FOUR_STATE)' --chains $(SCAN_CHAINS)
-RESET_X = python3 scripts/reset_x.py --simulator '$(SIM_FOUR_STATE)'
+RESET_X = python3 scripts/reset_x.py --simulator '$(SIM_FOUR_STATE)' --design $(DESIGN_JSON)
 
-own: $(OWN_NETLIST) $(PLACE_DB)
+own: $(OWN_NETLIST) $(if $(ECO),$(DESIGN_JSON),$(PLACE_DB))
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_shift
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_swapped_si --case tests/cases/scan_swapped_si.txt
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_chain_short --case tests/cases/scan_chain_short.txt
 	$(RESET_X) --rtl --out $(OWN_DIR)/reset_rtl
 	$(RESET_X) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/reset_netlist
 	$(RESET_X) --rtl --case tests/cases/reset_x_fifo_count_no_reset.patch --out $(OWN_DIR)/reset_rtl_case
+ifneq ($(ECO),)
+	@echo "cone search on a bad case ($(notdir $(CONES_CASE))), which must list u_csr.csr_rdata_reg[5]:"
+	@$(MAKE) --no-print-directory ECO=$(ECO) BUILD=$(OWN_DIR)/cones_case ECO_PATCHES='$(ECO_RTL_PATCH) $(CONES_CASE)' \
+	    $(OWN_DIR)/cones_case/patch/cones.tcl > $(OWN_DIR)/cones_case.log 2>&1 || { tail -n 20 $(OWN_DIR)/cones_case.log; exit 1; }
+	@grep -F "changed   u_csr.csr_rdata_reg[5] " $(OWN_DIR)/cones_case/patch/cones.txt
+endif
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-bench:
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
+bench: $(if $(ECO),$(DESIGN_JSON))
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/$(SIGNOFF_NAME)_bench
 
+# The ECOs' testbench checks run on their patched copies of the sources.
 ci: bench place equiv early check own
-	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check and own gate-level checks passed"
+	@for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco THREADS=8 bench || exit 1; done
+	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check, own gate-level checks and the ECOs' bench checks passed"
 
 # Hold buffers by path class, polarity inverters and cell area by floorplan band, measured on the final layout.
 # The target has no prerequisites because it must never rebuild the layout it measures; a missing input fails it.
@@ -419,7 +510,7 @@ measure:
 
 # The whole sign-off of the routed design, then the project's own checks on the final netlist and database, the
 # trial placement of the abstract and the layout measurements.
-SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_JOBS := $(THREADS)
 SIGNOFF_FLAGS :=
 
@@ -428,9 +519,25 @@ SIGNOFF_FLAGS :=
 ECO_HOLD_MARGIN := $(shell sed -n 's/^set eco_hold_margin \([0-9.]*\).*/\1/p' flow/settings_route.tcl)
 SLACK_COMPARE = python3 scripts/compare_slack.py --stage $(ECO_DIR)/reports --tag eco --signoff $(SIGNOFF_OUT)/timing/func
 
-signoff: $(SYNTH_NETLIST) $(ROUTE_DEF) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) $(HANDOFF_SDC_CHECKED)
+# The release is signed off first, then each ECO on its own build.
+FROZEN_START := $(if $(ECO),$(RELEASE_FINAL_DEF),$(ROUTE_DEF))
+
+.PHONY: signoff-design
+
+ifeq ($(ECO),)
+signoff:
 	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(TOP).log || status=1; \
+	$(MAKE) --no-print-directory signoff-design || status=1; \
+	for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-design || status=1; done; \
+	exit $$status
+else
+signoff: signoff-design
+endif
+
+signoff-design: $(SYNTH_NETLIST) $(FROZEN_START) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) \
+    $(HANDOFF_SDC_CHECKED)
+	@status=0; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(SIGNOFF_NAME).log || status=1; \
 	$(SLACK_COMPARE) --limit $(ECO_HOLD_MARGIN) --out $(ECO_DIR)/reports/compare_slack.txt || status=1; \
 	echo "slack comparison on a bad case (a 0 ps margin), which must fail:"; \
 	if $(SLACK_COMPARE) --limit 0 > $(ECO_DIR)/reports/compare_slack_bad_case.log 2>&1; then \
@@ -439,7 +546,7 @@ signoff: $(SYNTH_NETLIST) $(ROUTE_DEF) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_
 	$(MAKE) --no-print-directory own OWN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) || status=1; \
 	$(MAKE) --no-print-directory trial || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
-	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FINAL_DEF) $(SLICES_DIR)/slices.txt || status=1; \
+	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FINAL_DEF) $(RELEASE_BUILD)/slices/slices.txt || status=1; \
 	$(CELL_REPORT) --max-slvt-pct $(SLVT_MAX_PCT) $(FINAL_NETLIST) > /dev/null || status=1; \
 	exit $$status
 
@@ -452,11 +559,11 @@ picture: $(PLACE_DEF)
 # The pictures in doc/figures are generated here from the final design, at 0.25 um a pixel, and by the
 # trial placement.
 figures: $(FINAL_DEF) trial
-	QT_QPA_PLATFORM=offscreen FRE_INPUT=$(FINAL_DEF) FRE_IMAGE=doc/figures/$(TOP)_final.png FRE_IMAGE_RESOLUTION=0.25 FRE_IMAGE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen FRE_INPUT=$(FINAL_DEF) FRE_IMAGE=doc/figures/$(SIGNOFF_NAME)_final.png FRE_IMAGE_RESOLUTION=0.25 FRE_IMAGE_WIRES=1 \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/figures.log 2>&1
-	cp $(TRIAL_DIR)/trial.png doc/figures/$(TOP)_trial.png
+	cp $(TRIAL_DIR)/trial.png doc/figures/$(SIGNOFF_NAME)_trial.png
 
 clean:
-	rm -rf $(BUILD) build/signoff
+	rm -rf $(BUILD) $(foreach eco,$(ECOS),build/$(TOP)_$(eco)) build/signoff
 
 FORCE:

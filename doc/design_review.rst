@@ -34,6 +34,11 @@ R18 to R27 come from a reading of the floorplan of release 1.1 and of the
 ECO stage of release 1.2 against the requirements and the plan alone, before
 run r7. Each was fixed in the plan, the flow or both, and run r7 covers it.
 
+R28 to R40 come from a reading of the plan of ECO 1, the changed
+specification and the first patched layout against the requirements and the
+plan alone, before the patch was signed off. Where a case was not fixed in
+the RTL, the specification now states the behaviour and the README lists it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 29 25
@@ -338,6 +343,131 @@ run r7. Each was fixed in the plan, the flow or both, and run r7 covers it.
      - The sizes section now gives the 0 ps target of release 1.2 and keeps
        9 ps as release 1.1's.
      - run r7 hold buffers by class (``make measure``)
+   * - R28
+     - A read of STATUS bit 2 = 0 did not prove the ports closed. A push
+       that starts while the core is in reset carries the enable of that
+       moment and lands when the reset ends, so a write of 0 during a core
+       reset was followed by up to 27 ``clk`` cycles of ``prN_ready`` high.
+       A write of 1 and then 0 with a fast host showed the same for a read
+       made sooner than 36 ``cfg_clk`` cycles.
+     - major
+     - The specification states the claim only for a read 36 or more
+       ``cfg_clk`` cycles after the write with the core out of reset, says
+       that a push started in a core reset loads older values, and limits
+       the row of a core reset with the enable at 0 to a write made 32
+       cycles before the reset. The handshake is unchanged, since the
+       request changes nothing else in the function. Listed in the README.
+     - ``+test=csr`` and ``+test=core_reset`` of the patched testbench
+   * - R29
+     - After a configuration reset alone during traffic, a pair taken
+       before the ports close can open a box once the core holds the reset
+       values. The box samples DEST_ID 0, BOX_SIZE 256 and TILE_COUNT 1 and,
+       once the ports open again, flushes to node 0 after one tile a port.
+     - major
+     - The specification states the outcome and two ways out: clear
+       CTRL.enable and wait for bit 2 = 0 before a configuration reset, or
+       reset the core before writing CTRL.enable = 1 after one that came
+       without that. Holding such a pair in admission would change the
+       admission cone and the function beyond the request, so it is not
+       done. Listed in the README.
+     - ``+test=cfg_reset`` of the patched testbench (pairs taken before the
+       close are summed and flushed)
+   * - R30
+     - Pairs in the port buffers, up to two a port and more while held for
+       a closed box, can open a box after bit 2 reads 0, so a box's
+       registers written after that may miss its next round.
+     - major
+     - The specification states it under Register port. No STATUS bit
+       shows those pairs. Listed in the README.
+     - reasoning on the RTL; no test
+   * - R31
+     - The plan's configuration reset alone left traffic undisturbed. With
+       CTRL.enable resetting to 0 it now closes both ports.
+     - major
+     - This is the requested change. The ECO's plan records it under
+       Request, and the specification's table of a reset of one domain and
+       the integration notes say it.
+     - ``+test=cfg_reset`` of the patched testbench
+   * - R32
+     - The ECO had no testbench or model patch, and the model still reset
+       CTRL.enable to 1.
+     - major
+     - ``eco/eco1_bench.patch`` changes the model and the bench, written
+       from the changed specification alone, with the directed runs that the
+       plan names.
+     - sign-off's bench, coverage and mutant checks of ``fre_eco1``
+   * - R33
+     - The lower bound of 2 ``clk`` cycles for the ports after a CTRL write
+       was 3.7 times below the real minimum, and the upper bounds are loose.
+     - minor
+     - The lower bound is now one ``cfg_clk`` cycle plus three ``clk``
+       cycles. The upper bounds of 32 ``cfg_clk`` cycles for the ports and
+       36 for STATUS bit 2 stay, since they are the guarantees that the host
+       relies on. The bit's bound was 35, one short of the synchronizer's
+       third cycle, found when the testbench was written; it is now 36.
+     - bounds checks in ``+test=csr`` of the patched testbench
+   * - R34
+     - The random comparison that finds the changed registers saw
+       ``csr_rdata_reg[2]`` differ in 1 of 4,096 patterns, so another seed
+       would miss it about one time in three.
+     - major
+     - Registers whose next state depends on 16 inputs or fewer (4,741) are
+       compared over every value of those inputs; the other 7,096 over
+       32,768 random values, and the report gives the count of differing
+       values of each register (9 for ``csr_rdata_reg[2]``). For those the
+       comparison stays a search. Sign-off's ``equiv`` against the
+       resynthesized netlist and ``rtl`` against the patched RTL prove the
+       result and fail on a missed register. A bad case with one more read
+       bit changed must be listed (``make ECO=eco1 own``).
+     - ``make ECO=eco1 patch`` report, sign-off's ``equiv`` and ``rtl`` of
+       ``fre_eco1``
+   * - R35
+     - The copied cones repeat logic that the layout has, the address decode
+       and four SLVT inverters of the core reset's tree up to INVx13.
+     - minor
+     - Not changed. The method copies each cone whole, and 76 cells with
+       four SLVT inverters cost little in area and SLVT share. The timing ECO
+       stage found no miss on the patched layout.
+     - ``patch_changes.rpt``, sign-off's slack and electrical checks
+   * - R36
+     - ``signoff/fre_eco1.toml`` had no ``[frozen]`` table or goals on the
+       patch's size, and the timing ECO stage unlocks a release cell that it
+       resizes, which could move.
+     - major
+     - ``[frozen]`` keeps pins, pin order, outline, clock tree and placement,
+       with the removed gates and new sinks under ``except``, and goals bound
+       cells added, removed and nets routed again. The stage changed nothing
+       on this patch, so no release cell was resized or moved.
+     - sign-off's ``frozen`` and ``goals`` checks of ``fre_eco1``
+   * - R37
+     - Chain 2 grows to 771 flops and chain 15 to 301, against 770 and 299
+       in the integration notes.
+     - minor
+     - The integration notes give the new lengths. The shorter chain 9 has
+       no flop within 80 um of the new core flop, too far to share its leaf
+       clock net.
+     - scan shift simulation through every chain of the ECO's netlist
+   * - R38
+     - The documents did not give the host's new duty at power-up.
+     - minor
+     - The specification and the integration notes say that the host writes
+       DEST_ID, BOX_SIZE and TILE_COUNT before CTRL.enable = 1, and that
+       STALL_CYCLES counts offered cycles until then.
+     - ``+test=workload`` of the patched testbench brings the FRE up so
+   * - R39
+     - The changed flop keeps the name ``u_csr.enable_reg$_SDFFE_PP1P_``,
+       which suggests a reset value of 1.
+     - note
+     - Not changed: a new name would remove and add a cell of the frozen
+       layout. Sign-off's checks pair registers by their RTL name.
+     - sign-off's ``equiv`` and ``rtl`` of ``fre_eco1``
+   * - R40
+     - The row of a register write during a round said that CTRL.enable acts
+       on ``prN_ready`` as soon as the core holds it; it acts at the next
+       ``clk`` edge.
+     - note
+     - Row corrected.
+     - bounds checks of the patched testbench
 
 The following were checked and found sound: the negation of -2^23 with a
 negate bit and carry-in, the three-cycle forwarding depth, first-touch zero, a

@@ -885,6 +885,14 @@ start is the routed database before the stage, and it keeps the logic
 (only sizes, buffers and like changes may differ), the pins, their order on
 each edge, the outline and the clock tree.
 
+A functional change after a release is built the same way, into the
+release's routed layout, and is described in a plan of its own. The first,
+ECO 1, makes release 1.3. ``make ECO=eco1`` builds it in ``build/fre_eco1``
+from the release's final database, a patched copy of the sources
+(``eco/``) and a patch script, ``flow/functional_patch.tcl``, that copies the
+changed registers' cones, places them with everything else locked and
+routes the changed nets. The timing ECO stage above then runs on the result.
+
 
 What is measured where
 ----------------------

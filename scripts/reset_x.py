@@ -24,17 +24,20 @@ DATA_LINE = re.compile(r"^DATA (\w+) unknown_bits (\d+) of (\d+)$", re.M)
 CONTROLS = ("pr0_ready", "pr1_ready", "pkt_valid", "csr_ack")
 
 
-def rtl_files(case, out):
-    design = json.loads((ROOT / "design.json").read_text())
+def rtl_files(design_file, case, out):
+    design = json.loads(design_file.read_text())
     files = [ROOT / name for name in design["files"]]
     if not case:
         return files
 
-    # The case patch applies to a copy of the sources in the build folder
+    # The case patch applies to a copy of the sources in the build folder, with
+    # the paths that they have beside their design.json
+    base = design_file.resolve().parent
     copy = out / "rtl_case"
     shutil.rmtree(copy, ignore_errors=True)
-    for path in files:
-        target = copy / path.relative_to(ROOT)
+    relative = [path.resolve().relative_to(base) for path in files]
+    for path, name in zip(files, relative):
+        target = copy / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(path, target)
     result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(copy),
@@ -43,7 +46,7 @@ def rtl_files(case, out):
     if result.returncode != 0:
         print(result.stderr.strip())
         raise SystemExit(f"reset check: {case} does not apply to the sources")
-    return [copy / path.relative_to(ROOT) for path in files]
+    return [copy / name for name in relative]
 
 
 def main():
@@ -51,6 +54,7 @@ def main():
     design = parser.add_mutually_exclusive_group(required=True)
     design.add_argument("--rtl", action="store_true", help="the sources listed in design.json")
     design.add_argument("--netlist")
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design.json that lists the RTL")
     parser.add_argument("--out", required=True, help="build folder of this check")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATOR", ""),
                         help="four-state simulator command; -f FILE --top TOP and plusargs are appended")
@@ -70,7 +74,7 @@ def main():
     # SOURCES
     models = gate_models.model_files()
     if args.rtl:
-        design_files = rtl_files(args.case, out)
+        design_files = rtl_files(Path(args.design), args.case, out)
         label = "RTL" + (f" with {Path(args.case).name}" if args.case else "")
         sources = [*models, SRAM_MODEL, *design_files, HARNESS]
     else:
