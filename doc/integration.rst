@@ -5,16 +5,57 @@ The FRE is delivered as one hard macro, ``fre``, which the node places four
 times. These notes give what the node's top level needs to place, connect,
 power and time it. The behaviour at the ports is in the interface
 specification, and the derivations behind the figures are in the plan. The
-figures are from run r7, the layout of release 1.2, whose outline, pins and
-supply straps are those of release 1.1.
+figures are from run r8, the layout of release 1.3, which is release 1.2's
+layout (run r7) with ECO 1 built into it. Its outline, pins and supply straps
+are those of release 1.1.
+
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes two things at the register port, as an ECO on release
+1.2's routed layout (the plan of ECO 1):
+
+- CTRL.enable resets to 0. After power-up, and after any configuration
+  reset, both pair-result ports stay closed until the host writes
+  CTRL.enable = 1. The host's boot sequence must now write that bit, after
+  DEST_ID, BOX_SIZE and TILE_COUNT, so that no pair is taken with the reset
+  values of those registers. STALL_CYCLES counts the cycles in which a pair
+  is offered before then. A configuration reset alone during traffic now
+  closes both ports within 32 ``cfg_clk`` cycles plus one ``clk`` cycle of
+  ``cfg_rst_n`` rising, and a box that opens after that, by a pair already
+  taken, samples the reset values. The host avoids that by clearing
+  CTRL.enable and waiting for STATUS bit 2 to read 0 before such a reset.
+- STATUS bit 2 reads the enable that the core applies to ``prN_ready``. It
+  reads 0 in a core reset and until the core has loaded a bundle with
+  CTRL.enable set, and follows a CTRL write within 36 ``cfg_clk`` cycles.
+
+The interface specification gives the bounds and the cases where requests
+meet. For the node's top:
+
+- ``fre.lef`` is byte for byte release 1.2's: the outline, pins, their
+  layers and order, the obstructions and the supply pins are unchanged.
+- No placed cell of release 1.2 moved, and the clock trees' buffers, root
+  nets and their wires are unchanged. Three flops were added on existing
+  leaf nets, whose wires were routed again with two other leaf nets that
+  gave way. The mean insertion delays moved by 0.8 ps at most (``cfg_clk``
+  at SS, the table below).
+- ``fre.gds``, ``fre.v``, ``fre.spef`` and both timing views are new and
+  replace release 1.2's. In ``fre_ss.sdc`` and ``fre_ff.sdc`` the port delays
+  of the functional ports moved by 1.8 ps at most, and the separate delays of
+  a few ``scan_out`` ports by up to 8 ps. The stand-alone constraints check
+  and the trial placement of four copies passed on the new set.
+- Scan chain 2 has 771 flops and chain 15 has 301, so a full load takes 771
+  shift cycles.
 
 
 Views
 -----
 
-``make handoff`` writes the hand-off set into ``build/fre/handoff/`` from the
-final database, which the finish stage writes from the ECO stage's. Every file comes from the committed sources; none is kept in
-the repository.
+``make ECO=eco1 handoff`` writes release 1.3's hand-off set into
+``build/fre_eco1/handoff/`` from ECO 1's final database, and ``make handoff``
+writes release 1.2's into ``build/fre/handoff/``. Every file comes from the
+committed sources; none is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +135,8 @@ abstract of run r3's layout, whose long edges were 2.4% longer than release
 packet edges routed clean at 8.4 um, needed repair of 279 early violations
 at 6.3 um, and overflowed global routing at 5.4 um.
 
-The trial placement (``make trial``, run r7) read only the kit and the
-hand-off LEF and Liberty, placed two copies in R0 and two in MY on this grid
+The trial placement (``make ECO=eco1 trial``, run r8, as ``make trial`` in
+run r7) read only the kit and the hand-off LEF and Liberty, placed two copies in R0 and two in MY on this grid
 with one top M8 and M9 grid over the whole floor, and routed all 2,216 signal
 pins of the four copies to top pins with no router violation.
 
@@ -143,7 +184,8 @@ The top places no M8 to M9 via over a block, since the block has its own.
 
 The block's static drop, with its M9 pins as ideal sources, is 9.8 mV on
 VDD (1.40% of the 0.7 V supply of sign-off's drop analysis) on the
-signed-off workload (83.6 mW, 1.5 mW for each register file, run r7). The
+signed-off workload (83.4 mW, 1.5 mW for each register file, run r8; 83.6
+mW in run r7). The
 specification's 3% limit covers the block and the top together, since their
 drops add, and holds at SS, 0.63 V, where it is 18.9 mV. The node's grid
 therefore has 9.1 mV (1.44% of 0.63 V) for its path to the block's M9 pins.
@@ -156,7 +198,8 @@ Clocks, resets and timing
 
 ``clk`` (1.125 GHz) and ``cfg_clk`` (250 MHz) are asynchronous to each other.
 Each has its own tree inside the block. The node balances its tree to the
-mean insertion delay at the block's registers (run r7):
+mean insertion delay at the block's registers (run r8, with release 1.2's of
+run r7 for comparison):
 
 .. list-table::
    :header-rows: 1
@@ -166,11 +209,11 @@ mean insertion delay at the block's registers (run r7):
      - SS (ps)
      - FF (ps)
    * - ``clk``
-     - 281.3
-     - 151.3
+     - 281.3 (281.3)
+     - 151.3 (151.3)
    * - ``cfg_clk``
-     - 156.3
-     - 83.2
+     - 157.1 (156.3)
+     - 83.6 (83.2)
 
 The port budgets (355 ps on the pair ports, 445 ps on the packet port, 2.0 ns
 on the register port) count from that arrival.
@@ -199,23 +242,27 @@ output.
    * - Chains
      - Flops each
      - Clock
-   * - 0 to 8, 10 to 14
+   * - 0, 1, 3 to 8, 10 to 14
      - 770
+     - ``clk``
+   * - 2
+     - 771
      - ``clk``
    * - 9
      - 756
      - ``clk``
    * - 15
-     - 299
+     - 301
      - ``cfg_clk``
 
-A full load takes 770 shift cycles. The tester must meet the shift mode's
+A full load takes 771 shift cycles (770 in release 1.2). The tester must meet the shift mode's
 port budgets of the specification, 2.0 ns for ``scan_in`` setup and for
 ``scan_out`` valid, counted from the mean clock arrival above, with 0 hold.
-Shift setup has 7.4 ns of slack at SS on the chains inside the block (run r7).
+Shift setup has 7.4 ns of slack at SS on the chains inside the block (run r8).
 The chain order inside the block follows the clock tree's leaf nets and is
 written by the layout flow, so it changes with each layout; the order of
-release 1.2 is the one in its final netlist.
+release 1.3 is the one in its final netlist. ECO 1 put its new flops each
+right after a neighbour on the same leaf clock net.
 
 
 Register files

@@ -1,6 +1,37 @@
 Kniphofia-FRE release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 1, two changes at the register port
+built into release 1.2's routed layout (the plan of ECO 1). The outline,
+pins and their order, the abstract (``fre.lef``, byte for byte), the
+placement of every cell of release 1.2, the clock trees' buffers and root
+wires, the macros, slices and supply straps are unchanged. The committed
+sources of release 1.2 are unchanged too, and the change is a set of
+patches in ``eco/`` that the build applies to a copy. ``make final`` still
+rebuilds release 1.2, and ``make ECO=eco1 final`` builds release 1.3 on it.
+
+It changes:
+
+- CTRL.enable, which now resets to 0. After power-up and after a
+  configuration reset both pair-result ports stay closed until the host
+  writes CTRL.enable = 1, after DEST_ID, BOX_SIZE and TILE_COUNT. A
+  configuration reset alone during traffic now closes the ports.
+- STATUS bit 2, which now reads the enable that the core applies to
+  ``prN_ready``, through its own synchronizer.
+- the netlist, by 79 cells added (three flops and the copied cones of the
+  two changed registers) and 8 removed, with 155 nets routed again. The
+  timing ECO stage found nothing to repair.
+- scan chain 2 (771 flops) and chain 15 (301), and the hand-off views other
+  than the LEF, whose port delays and insertion delays moved by less than
+  2 ps on the functional ports.
+
+The bench, model and specification changes are patches too, and the
+directed runs for the change are in the patched testbench. What stays open
+is listed in the README.
+
 Release 1.2
 -----------
 

@@ -142,3 +142,13 @@ design, from the LEF sizes.
      - 0 (router, also after the ECO); 0 (DRC deck)
      - 8,263 cells, 2,247 SRAMs (55.7%)
      - ``r7_eco_stage.rst``
+   * - r8
+     - release 1.3: ECO 1 built into release 1.2's final layout; whole sign-off of both configurations, then ``--release``
+     - 16
+     - +20.0 (sign-off, func SS)
+     - 0
+     - +3.4 (sign-off, func FF)
+     - incremental global route of 137 nets, no overflow
+     - 0 (router, patch and ECO stage); 0 (DRC deck)
+     - 8,269 cells, 2,247 SRAMs (55.8%)
+     - ``r8_eco1.rst``

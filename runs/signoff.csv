@@ -13,3 +13,17 @@ fre,setup_slack_ns,0.019153
 fre,synth_cells,41474
 fre,timed_endpoints,49162
 fre,wire_length_um,360259
+fre_eco1,bench_sustained_pairs_per_cycle,1.809
+fre_eco1,cell_area_um2,8268.77
+fre_eco1,core_area_um2,19069.2
+fre_eco1,die_area_um2,20304.7
+fre_eco1,excepted_endpoints,788
+fre_eco1,exceptions,18
+fre_eco1,hold_slack_ns,0.00338
+fre_eco1,max_delays_ns,14.8889
+fre_eco1,period_ns,0.888889
+fre_eco1,power_mw,83.3633
+fre_eco1,setup_slack_ns,0.019984
+fre_eco1,synth_cells,41637
+fre_eco1,timed_endpoints,49174
+fre_eco1,wire_length_um,360478

@@ -9,16 +9,35 @@ packet port while the other box goes on accumulating. A register port on its
 own 250 MHz clock holds destination IDs, box sizes, tile counts and counters.
 The node places four copies of the macro.
 
-![Routed fre, run r7](doc/figures/fre_final.png)
+![Routed fre, release 1.3, run r8](doc/figures/fre_eco1_final.png)
 
-The picture is the routed design of run r7 with its signal and clock wires
-(supply nets and cells hidden), drawn by `make figures`: the four bank tiles
+The picture is the routed design of release 1.3 (run r8) with its signal
+and clock wires (supply nets and cells hidden), drawn by `make ECO=eco1
+figures`; ECO 1's 79 cells sit in the south band with the register port's
+logic, but for a chain of four inverters that runs north to the core reset
+synchronizer, and the rest is release 1.2's layout. The four bank tiles
 stand in a column east of centre and near the north edge, each a mirrored
 low SRAM and a high SRAM with the bit-sliced RD, SUM, FWD1 and FWD2
 registers in the channel between them; the pair-result pins are on the west
 edge, the packet pins on the east edge.
 
-**Signed off, release 1.2.** Release 1.2 closes the same design on extracted
+**Signed off, release 1.3.** Release 1.3 is release 1.2 with ECO 1, two
+changes at the register port built into release 1.2's routed layout:
+CTRL.enable now resets to 0, so both pair ports stay closed after a
+configuration reset until the host writes CTRL.enable = 1, and STATUS bit 2
+shows the enable that the core applies to `prN_ready`. No cell of release
+1.2 moved, the pins, outline, clock trees' buffers and root wires are
+unchanged, and the abstract is byte for byte release 1.2's; 79 cells were
+added, 8 removed and 155 nets routed again (`doc/eco1.rst`,
+`runs/r8_eco1.rst`). The committed sources of release 1.2 stay as they are,
+and the change is a set of patches in `eco/` that the build applies to a
+copy, with its own sign-off configuration, `signoff/fre_eco1.toml`.
+The release commit and its release run are named in `runs/r8_eco1.rst`:
+`make signoff` in a fresh clone with an empty build folder and the locked
+limits beside it, which builds and signs off release 1.2 and then ECO 1,
+then `signoff run --release` on both configurations.
+
+**Release 1.2** closes the same design on extracted
 parasitics. The layout flow has an ECO stage between detailed routing and
 the finish, which repairs hold, setup, slew and capacitance on the extracted
 design and routes the change incrementally, so the repairs before routing no
@@ -39,35 +58,37 @@ passed (excerpts in `runs/r7_eco_stage.rst`). What each release holds is in
 `doc/integration.rst`.
 
 Release 1.1 is commit 25cd53e and release 1.0 is commit f6057eb. A clone of
-either still rebuilds it: its final DEF from `make final` is byte for byte
-that of its release run (both checked in run r7). The
+any release still rebuilds it: its final DEF from `make final` is byte for
+byte that of its release run (1.0 and 1.1 checked in run r7, 1.2 in run r8,
+where `make final` at release 1.3's commit also rebuilds release 1.2's). The
 repository holds no tags, so releases are named by their commits.
 
 ## Targets and results
 
-Release 1.2's figures are from run r7 and release 1.1's from run r6. SRAM
+Release 1.3's figures are from run r8 and release 1.2's from run r7. SRAM
 figures rest on the register file's typical-only view and are estimates.
 
-| Target | Specification | Release 1.2 (r7) | Release 1.1 (r6) |
+| Target | Specification | Release 1.3 (r8) | Release 1.2 (r7) |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +19.2 ps at SS, +140.5 at TT, +205.2 at FF | +29.5, +143.0, +207.7 ps |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +20.0 ps at SS, +139.3 at TT, +205.4 at FF | +19.2, +140.5, +205.2 ps |
 | Configuration clock | 250 MHz, asynchronous | met (the setup slack above is the worst of both clocks) | met |
-| Scan shift | 100 MHz, 16 chains | shift setup +7,399 ps at SS; all 16 chains shift in simulation | +7,404 ps; all chains shift |
-| Hold at SS and FF | 8 ps uncertainty | +3.4 ps at FF, +15.0 ps at SS | +9.2 ps at FF, +26.1 ps at SS |
-| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | sdc, constrained and clocks checks pass; port skew 11.1 ps | pass; port skew 9.6 ps |
+| Scan shift | 100 MHz, 16 chains | shift setup +7,382 ps at SS; all 16 chains shift in simulation (chain 2 771 flops, chain 15 301) | +7,399 ps; all chains shift |
+| Hold at SS and FF | 8 ps uncertainty | +3.4 ps at FF, +15.0 ps at SS | +3.4 ps at FF, +15.0 ps at SS |
+| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | sdc, constrained and clocks checks pass; port skew 11.1 ps | pass; port skew 11.1 ps |
+| Register port | CTRL.enable resets to 0; STATUS bit 2 shows the applied enable (ECO 1) | directed checks in the patched `csr`, `cfg_reset` and `core_reset` runs pass | CTRL.enable resets to 1; no bit 2 |
 | Sustained throughput | at least 1.6 pairs per cycle | 1.809 at QUEUE_DEPTH 16 (workload run) | 1.809 |
 | Full-box flush | 128 cycles plus latency | 128 flits on consecutive cycles, the first 15 to 16 cycles after the closing pair (bench `fullflush`) | same |
 | Commit bound | at most 8 cycles, uncontended | committed at E7; the RTL assertions hold in every run | same |
-| Utilization | 56% in a rectangle of about 3:2 | 55.7% routed; die 117.504 x 172.8 um (20,304.7 um2), core 113.184 x 168.48 um (1.49 to 1) | 56.2%, same outline |
-| SLVT share | at most 32% of cells | 3.3% of the final netlist | 2.5% |
-| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.40% (9.8 mV) on the workload, 83.6 mW | 1.40% (9.8 mV), 83.8 mW |
+| Utilization | 56% in a rectangle of about 3:2 | 55.8% routed; die 117.504 x 172.8 um (20,304.7 um2), core 113.184 x 168.48 um (1.49 to 1) | 55.7%, same outline |
+| SLVT share | at most 32% of cells | 3.3% of the final netlist | 3.3% |
+| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.40% (9.8 mV) on the workload, 83.4 mW | 1.40% (9.8 mV), 83.6 mW |
 | Sliced registers | at their scripted sites in the routed database | 1,536 of 1,536 | 1,536 of 1,536 |
 | DRC, LVS, routing | clean | no DRC marker beyond a stock block's, LVS passes, 0 router violations | same |
-| Equivalence, crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the RTL; 260 crossings in 3 schemes | same |
-| ECO stage | only sizes and buffers after routing | 47 hold buffers inserted, 2 resized, 98 nets routed again; `frozen` passes | no ECO stage |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% and 100% | same |
-| Cells | at most 100,000; about 50,000 placed estimated | 41,474 synthesized, 45,961 placed at the routed database, at `QUEUE_DEPTH` 16, the top of the accepted range | 41,474 and 47,682 |
-| Hand-off | views that a top can place four times | trial placement of two R0 and two MY copies routes all 2,216 pins with no violation; stand-alone constraints match the block's port slacks within 1 ps | same |
+| Equivalence, crossings | proved; every crossing listed | final netlist equal to the resynthesized one and to the patched RTL; crossings pass with the new synchronizer listed | final netlist equal to the synthesized one and to the RTL; 260 crossings in 3 schemes |
+| Frozen layout | ECO 1 keeps pins, pin order, outline, clock tree and placement | `frozen` passes: 79 cells added, 8 removed (listed), 0 moved or resized, 155 nets routed again; 3 new clock sinks (listed) | ECO stage: 47 hold buffers inserted, 2 resized, 98 nets routed again |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28 of 30 and 20 of 20 | 100% and 100%; 27 of 30 and 20 of 20 |
+| Cells | at most 100,000; about 50,000 placed estimated | 41,637 resynthesized, 46,032 placed, at `QUEUE_DEPTH` 16, the top of the accepted range | 41,474 and 45,961 |
+| Hand-off | views that a top can place four times | LEF byte for byte release 1.2's; trial placement of two R0 and two MY copies routes all 2,216 pins with no violation; stand-alone constraints match the block's port slacks within 1 ps | trial and constraints check passed |
 
 The runs are listed in `runs/runs.rst`, with a record of each one that decided
 something; `runs/signoff.csv` holds the main figures for sign-off's record
@@ -86,6 +107,8 @@ placement or a broken supply net), the equivalence proof of the placed netlist
 against the RTL, `signoff run --early` on the placed design, and the floorplan
 and scan check (`scripts/check_floorplan.tcl`) with its bad case, which must
 fail, and the scan shift and four-state reset checks on the placed netlist.
+It then applies ECO 1's patches to a copy of the sources and runs
+`fre_eco1`'s lock, design, bench, coverage and mutant checks on it.
 `make final` takes the design to GDS, `make handoff` writes the hand-off
 views and checks the stand-alone constraints, and `make signoff` runs the
 whole sign-off, the project's own checks on the final netlist, the trial
@@ -95,27 +118,72 @@ measure`); `make signoff SIGNOFF_FLAGS=--record` also renews
 2%. `make synth`, `make place`, `make equiv` and `make picture` run single
 steps. Each stage reruns only when the content of its inputs changes.
 
+Release 1.3 is ECO 1 on release 1.2. `make ECO=eco1 TARGET` builds it in
+`build/fre_eco1/`: the patched copy of the sources, its synthesis, the
+functional patch of release 1.2's final database (`make ECO=eco1 patch`),
+and then the timing ECO stage, finish, hand-off, trial, measurements and own
+checks as for the release. `make signoff` signs off release 1.2 (`fre`) and
+then ECO 1 (`fre_eco1`), each with its own checks, and fails if either
+fails.
+
 The project needs the installed `signoff` command, which is its sign-off:
-only SIGNOFF PASS from `signoff run signoff/fre.toml` signs the design off.
+only SIGNOFF PASS from `signoff run signoff/fre.toml` (release 1.2) and
+`signoff run signoff/fre_eco1.toml` (release 1.3, after `make ECO=eco1
+final handoff`) signs the design off.
 The synthesis, layout, simulation and equivalence tools, their versions and
 which step each runs are in `tools/README.rst`; nothing outside `tools/` names
 them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.2) |
+| `eco/` | ECO 1's patches of the RTL, specification and testbench, and its make include |
 | `models/` | the two-port model of `fakeregfile_128x64` with the LEF's pins |
 | `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for modes `func` and `shift`, and the admission budget read by synthesis and placement |
 | `flow/` | layout stages and their settings |
 | `scripts/` | the project's own checks and build scripts |
-| `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | specification (`interface.rst`), plan (`plan.rst`), review table (`design_review.rst`), integration notes (`integration.rst`), release notes (`release_notes.rst`) |
+| `signoff/` | sign-off configurations of release 1.2 and ECO 1, and the specification's locked limits |
+| `doc/` | specification (`interface.rst`, release 1.2; ECO 1 patches it), plan (`plan.rst`), ECO 1's plan (`eco1.rst`), review table (`design_review.rst`), integration notes (`integration.rst`), release notes (`release_notes.rst`) |
 | `runs/` | run table and records |
 | `tools/` | everything that names a tool |
 
 ## What is open
 
+- ECO 1 leaves three weaknesses of the register port's handshake, which the
+  specification now states (design review R28 to R30). A read of STATUS bit
+  2 = 0 proves the ports closed only 36 `cfg_clk` cycles or more after the
+  write of 0 and with the core out of reset, since a push that started in a
+  core reset carries the enable of that moment. After a configuration reset
+  alone during traffic, a pair already taken can open a box that samples
+  the reset values (DEST_ID 0) and later flushes to node 0, unless the host
+  cleared CTRL.enable before the reset or resets the core before enabling
+  again. Pairs in the ports' buffers can open a box after bit 2 reads 0, and
+  no STATUS bit shows them. Fixing them would change the handshake or the
+  admission, beyond the request.
+- ECO 1's search for changed registers compares 4,741 registers exactly and
+  the other 7,096, whose next state depends on more than 16 inputs, by
+  32,768 random values; the change of `csr_rdata_reg[2]` showed in 9 of
+  them. Sign-off's `equiv` and `rtl` checks prove the patched layout, so a
+  missed register would fail there, not pass. The copied cones repeat some
+  logic that the layout already has (R35).
+- The patched testbench derives the specification's internal reference
+  points (the edge at which the core takes its reset values, the end of its
+  reset) from the reset synchronizer's stated two or three edges, since
+  neither can be seen at the pins, and it arranges the configuration-reset
+  run so that no box opens in the window that R29 describes.
+- The testbench's `cfg_reset` run, as locked, holds `cfg_rst_n` low for
+  three `cfg_clk` cycles in its second reset, one under the specification's
+  minimum of four. The run passes, but it does not keep to the minimum.
+  ECO 1's bench leaves writes of CTRL made during a core reset untested,
+  since the specification bounds none.
+- Four leaf clock nets were routed again in ECO 1, two with new flops and
+  two that gave way, and the mean `cfg_clk` insertion delay moved by 0.8 ps
+  at SS. The clock nets above the leaves kept their wires.
+- Two of the 30 mutants in ECO 1's draw survive, both clocked on the falling
+  edge (below). The configuration side's copy of the core reset status stuck
+  at 1, the third survivor of release 1.2's draw, is not in ECO 1's draw and
+  still passes every run when planted by hand.
 - Three of the 30 mutants in sign-off's draw survive (runs r3, r5, r6 and r7), and
   none has a test that catches it. Two are clocked on the falling edge: bank
   2's queue entry 8, which is never read within half a cycle of its load,
