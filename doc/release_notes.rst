@@ -12,6 +12,10 @@ wires, the macros, slices and supply straps are unchanged. The committed
 sources of release 1.2 are unchanged too, and the change is a set of
 patches in ``eco/`` that the build applies to a copy. ``make final`` still
 rebuilds release 1.2, and ``make ECO=eco1 final`` builds release 1.3 on it.
+Release 1.3 is commit 87aa74e. Run r8 rebuilt it in a fresh clone with
+``make signoff``, which ended in SIGNOFF PASS for ``fre`` and ``fre_eco1``
+with the locked limits and the record compared, and ``signoff run
+--release`` then passed on both.
 
 It changes:
 

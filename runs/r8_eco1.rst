@@ -213,6 +213,34 @@ release already built:
      - 32 min
 
 
+Release run
+-----------
+
+Release 1.3 is commit 87aa74e. In a fresh clone of it, with an empty build
+folder and the locked files beside it, ``make signoff SIGNOFF_JOBS=8``
+built release 1.2 from synthesis to GDS and signed it off, then built ECO 1
+on it and signed that off, in 74 minutes, exit 0::
+
+  SIGNOFF PASS fre: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Lock, frozen, goals and record were compared for both. For each, the slack
+comparison (3.03 ps within 4.5 ps), the scan shift and reset checks, the
+trial placement (6 of 6), the measurements and the floorplan and scan
+check (13 of 13) passed and every bad case failed; for ``fre_eco1`` the cone
+search's bad case listed ``u_csr.csr_rdata_reg[5]``. Release 1.2's final DEF
+from this clone is byte for byte run r7's, and ECO 1's is byte for byte the
+main build's, whose figures are above; ECO 1's LEF is byte for byte release
+1.2's. ``signoff run --release`` then passed on ``fre`` (28 minutes) and on
+``fre_eco1`` (26 minutes). ECO 1's steps took 15 s (synthesis), 6 s
+(patch), 14 s (timing ECO stage), 4 s (finish) and 45 s (GDS) there.
+
+Releases 1.2 (bd98e17), 1.1 (25cd53e) and 1.0 (f6057eb), each in a fresh
+clone of its own commit, rebuilt with ``make final`` in 10, 10 and 7
+minutes, and each final DEF is byte for byte that of its release run (r7,
+r6 and r5).
+
+
 What was not done or not checked
 --------------------------------
 

@@ -32,10 +32,12 @@ added, 8 removed and 155 nets routed again (`doc/eco1.rst`,
 `runs/r8_eco1.rst`). The committed sources of release 1.2 stay as they are,
 and the change is a set of patches in `eco/` that the build applies to a
 copy, with its own sign-off configuration, `signoff/fre_eco1.toml`.
-The release commit and its release run are named in `runs/r8_eco1.rst`:
-`make signoff` in a fresh clone with an empty build folder and the locked
-limits beside it, which builds and signs off release 1.2 and then ECO 1,
-then `signoff run --release` on both configurations.
+Release 1.3 is commit 87aa74e. Run r8's release run, `make signoff` in a
+fresh clone of it with an empty build folder and the locked limits beside
+it, built and signed off release 1.2 and then ECO 1, and ended in `SIGNOFF
+PASS fre: 30 passed` and `SIGNOFF PASS fre_eco1: 30 passed` (not
+applicable: antenna, rebuilt, levels, faults), with lock, frozen, goals and
+record compared for both; `signoff run --release` then passed on both.
 
 **Release 1.2** closes the same design on extracted
 parasitics. The layout flow has an ECO stage between detailed routing and
@@ -59,8 +61,8 @@ passed (excerpts in `runs/r7_eco_stage.rst`). What each release holds is in
 
 Release 1.1 is commit 25cd53e and release 1.0 is commit f6057eb. A clone of
 any release still rebuilds it: its final DEF from `make final` is byte for
-byte that of its release run (1.0 and 1.1 checked in run r7, 1.2 in run r8,
-where `make final` at release 1.3's commit also rebuilds release 1.2's). The
+byte that of its release run (all three checked in run r8, where `make
+final` at release 1.3's commit also rebuilds release 1.2's). The
 repository holds no tags, so releases are named by their commits.
 
 ## Targets and results
