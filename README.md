@@ -186,7 +186,7 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   edge (below). The configuration side's copy of the core reset status stuck
   at 1, the third survivor of release 1.2's draw, is not in ECO 1's draw and
   still passes every run when planted by hand.
-- Three of the 30 mutants in sign-off's draw survive (runs r3, r5, r6 and r7), and
+- Three of the 30 mutants in the release's draw survive (runs r3, r5, r6, r7 and r8), and
   none has a test that catches it. Two are clocked on the falling edge: bank
   2's queue entry 8, which is never read within half a cycle of its load,
   and bank 2's low SRAM write, whose word is never read in the same cycle
@@ -224,7 +224,7 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   sign-off's port skew rose from 9.6 to 11.1 ps. The ECO stage's hold buffer
   on `pkt_ready` took 10 ps of setup from the packet port's clock-gate
   enables, now the worst setup paths (+19.2 ps).
-- The routed design fills 55.7% of the core, under the 56% target, on
-  release 1.1's outline. The outline that the sizing rule gives (116.64 x
+- The routed design fills 55.8% of the core in release 1.3 (55.7% in 1.2),
+  under the 56% target, on release 1.1's outline. The outline that the sizing rule gives (116.64 x
   172.8 um) was laid out and came out worse in cells, setup and port clock
   spread (plan, Floorplan), so it was not taken.
