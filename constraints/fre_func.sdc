@@ -1,6 +1,13 @@
 # CLOCKS
 
-create_clock -name clk -period 888.889 [get_ports clk]
+# The core period is 888.889 ps (1.125 GHz); a speed grade sets its own in FRE_CLK_PERIOD. Every other figure in
+# this file stays in absolute time, since the delays outside the block do not scale with the clock.
+if {[info exists ::env(FRE_CLK_PERIOD)]} {
+    set clk_period $::env(FRE_CLK_PERIOD)
+} else {
+    set clk_period 888.889
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -81,7 +88,7 @@ set_output_delay {*}$config_clock -min 0 [get_ports {scan_out[15]}]
 
 # rst_n is asynchronous and reaches only the core reset synchronizer, so its arrival is bounded by one core period
 # and its hold is not checked.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous: the synchronizer takes any arrival time, so there is no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -95,12 +102,12 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 
 # The configuration bundle and the counter-read request reach clk only through two-flop synchronizers or as data
 # held stable by a four-phase handshake, so the delay is bounded to one core period without clock latency.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # cfg_clk and clk are asynchronous: a hold check between them has no meaning for synchronized or held data.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # Status bits, the counter snapshot and the handshake acknowledges reach cfg_clk only through two-flop synchronizers
 # or as data held stable by a four-phase handshake, so the delay is bounded to one core period without clock latency.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # clk and cfg_clk are asynchronous: a hold check between them has no meaning for synchronized or held data.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
