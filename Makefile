@@ -32,12 +32,28 @@ ifneq ($(ECO),)
 include eco/$(ECO).mk
 endif
 
+# SPEED GRADES
+# A speed grade is a new implementation of a release's function at another core period, built from synthesis in a
+# folder of its own: make GRADE=1g25 TARGET. Its make include sets the period, the source copy and its settings;
+# GRADE_ENV carries the period and the settings file to synthesis and the layout tool, which read the constraints.
+GRADES := 1g25
+GRADE :=
+GRADE_ENV :=
+GRADE_SETTINGS :=
+GRADE_FILES :=
+GRADE_DONT_USE :=
+GRADE_PIN_DEF :=
+GRADE_LEAKAGE :=
+ifneq ($(GRADE),)
+include grade/$(GRADE).mk
+endif
+
 # KIT
 
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-VT := RVT LVT SLVT
+VT ?= RVT LVT SLVT
 LIB_FILES := $(foreach vt,$(VT),$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -56,6 +72,9 @@ SIGNOFF_NAME := $(notdir $(BUILD))
 # the floorplan, so DFFHQx4, negative-edge and reset flops, latches and the scan flops themselves stay out.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 SLVT_MAX_PCT := 32
+ifneq ($(GRADE_DONT_USE),)
+SYNTH_DONT_USE += $(GRADE_DONT_USE)
+endif
 
 # Synthesis aims at 90% of each period, which keeps room for the clock tree and the scan multiplexers. On the
 # first full netlist this cost no area and moved the worst slack after placement from -15 to +26 ps.
@@ -76,7 +95,7 @@ logged = start=$$(date +%s); \
 sdc_matched = if grep -E "not found\.|does nothing" $(1); then echo "a constraint matches nothing, see $(1)"; exit 1; fi
 
 # $(call flow_sources,SCRIPT): the stage script and the flow files that it sources.
-flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1)))
+flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1))) $(GRADE_FILES)
 
 .PHONY: synth floorplan slices place cts global_route route eco final handoff equiv early check own bench ci signoff picture figures clean FORCE
 
@@ -87,7 +106,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP)_synth.v
 
 synth: $(SYNTH_NETLIST)
 
-ifneq ($(ECO),)
+ifneq ($(ECO_SOURCE),)
 # The patched copy of the sources, redone when a source, a patch or the script changes.
 ECO_COPIED := design.json $(shell python3 -c 'import json; d = json.load(open("design.json")); \
     print(" ".join(d["files"] + d["bench"]["files"] + [d["spec"], d["model"]]))')
@@ -97,7 +116,7 @@ $(BUILD)/source.sha256: FORCE
 	@$(STAMP) $@ $(ECO_COPIED) $(ECO_PATCHES) scripts/eco_source.py
 
 $(DESIGN_JSON): $(BUILD)/source.sha256
-	@echo "sources of $(ECO): $(ECO_PATCHES)"
+	@echo "sources of $(notdir $(BUILD)): $(ECO_PATCHES)"
 	@python3 scripts/eco_source.py --out $(ECO_SOURCE) $(addprefix --patch ,$(ECO_PATCHES)) > $(BUILD)/source.log \
 	    || { cat $(BUILD)/source.log; exit 1; }
 
@@ -108,7 +127,7 @@ endif
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_IMPLEMENT) $(SYNTH_SCRIPT) \
-	    --text '$(SYNTH_VERSION) | $(PARAMETERS) | $(LIB_FILES) | $(SYNTH_DONT_USE) | $(SYNTH_FIGURES)'
+	    --text '$(SYNTH_VERSION) | $(PARAMETERS) | $(LIB_FILES) | $(SYNTH_DONT_USE) | $(SYNTH_FIGURES)$(if $(GRADE_ENV), | $(GRADE_ENV))'
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis: $(TOP)"
@@ -126,8 +145,8 @@ FLOORPLAN_INPUTS := $(call flow_sources,flow/floorplan.tcl)
 
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_IMPLEMENT) $(FLOORPLAN_INPUTS) --text '$(LAYOUT_VERSION)'
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(GRADE_PIN_DEF) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_IMPLEMENT) $(FLOORPLAN_INPUTS) $(GRADE_PIN_DEF) --text '$(LAYOUT_VERSION)'
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	@echo "floorplan"
@@ -291,6 +310,30 @@ $(ECO_DB) $(ECO_SPEF) &: $(ECO_DIR)/inputs.sha256
 	@grep -E "^(misses|left|ECO):" $(ECO_DIR)/reports/eco_changes.rpt
 	@touch $(ECO_DB) $(ECO_SPEF)
 
+# LEAKAGE RECOVERY
+# A grade that sets GRADE_LEAKAGE swaps cells with slack to spare to a higher threshold voltage on the ECO stage's
+# database, with its parasitics: no cell moves and no wire changes. The finish then reads that database.
+LEAKAGE_DIR := $(BUILD)/leakage
+LEAKAGE_DB := $(LEAKAGE_DIR)/$(TOP)_leakage.odb
+LEAKAGE_INPUTS := $(call flow_sources,flow/leakage.tcl)
+
+.PHONY: leakage
+leakage: $(LEAKAGE_DB)
+
+$(LEAKAGE_DIR)/inputs.sha256: $(ECO_DB) FORCE
+	@$(STAMP) $@ $(ECO_DB) $(ECO_SPEF) $(SDC_FUNC) $(LEAKAGE_INPUTS) $(LAYOUT_HOOKS) --text '$(LAYOUT_VERSION)'
+
+$(LEAKAGE_DB): $(LEAKAGE_DIR)/inputs.sha256
+	@echo "leakage recovery"
+	@$(call logged,$(LEAKAGE_DIR)/leakage.log, \
+	    $(ROUTE_ENV) FRE_INPUT=$(ECO_DB) FRE_SPEF=$(ECO_SPEF) FRE_OUTPUT=$(LEAKAGE_DIR) $(LAYOUT) flow/leakage.tcl)
+	@$(call sdc_matched,$(LEAKAGE_DIR)/leakage.log)
+	@grep -E "^(pass|flavours|standard-cell)" $(LEAKAGE_DIR)/reports/leakage.rpt
+
+FINISH_INPUT := $(if $(GRADE_LEAKAGE),$(LEAKAGE_DB),$(ECO_DB))
+# The stage whose endpoint slacks sign-off's are compared with: the last that times the design.
+COMPARE_STAGE := $(if $(GRADE_LEAKAGE),$(LEAKAGE_DIR)/reports --tag leakage,$(ECO_DIR)/reports --tag eco)
+
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(TOP)_final.odb
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
@@ -301,13 +344,13 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 final: $(FINAL_GDS)
 
-$(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
-	@$(STAMP) $@ $(ECO_DB) $(FINAL_INPUTS) --text '$(LAYOUT_VERSION)'
+$(FINAL_DIR)/inputs.sha256: $(FINISH_INPUT) FORCE
+	@$(STAMP) $@ $(FINISH_INPUT) $(FINAL_INPUTS) --text '$(LAYOUT_VERSION)'
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.sha256
 	@echo "fill and final views"
 	@$(call logged,$(FINAL_DIR)/finish.log, \
-	    FRE_THREADS=$(THREADS) FRE_INPUT=$(ECO_DB) FRE_OUTPUT=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl)
+	    FRE_THREADS=$(THREADS) FRE_INPUT=$(FINISH_INPUT) FRE_OUTPUT=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl)
 	@$(CELL_REPORT) --max-slvt-pct $(SLVT_MAX_PCT) $(FINAL_NETLIST) | tee $(FINAL_DIR)/$(TOP)_cells.txt
 
 # KLayout's Python module. Macros without a layout (the register file) stay empty cells in the GDS.
@@ -388,7 +431,7 @@ $(HANDOFF_DIR)/run/sdc_%.checked: $(HANDOFF_DIR)/$(TOP)_%.sdc flow/handoff_sdc_c
 # Four copies of the abstract on a trial floor, two of them mirrored, with a top grid on their supply pins and
 # every signal pin routed to a top pin. It reads the kit and copies of the hand-off views alone. The bad case
 # moves one copy off the tracks and another off the supply strap period, and the trial must fail on it.
-TRIAL_DIR := $(if $(ECO),$(BUILD)/trial,build/trial)
+TRIAL_DIR := $(if $(ECO)$(GRADE),$(BUILD)/trial,build/trial)
 TRIAL_VIEWS := $(addprefix $(TRIAL_DIR)/views/,$(notdir $(HANDOFF_LEF) $(HANDOFF_SLOW_LIB) $(HANDOFF_FAST_LIB)))
 TRIAL_ENV = FRE_TRIAL_VIEWS=$(TRIAL_DIR)/views FRE_THREADS=$(THREADS)
 TRIAL_CASE := tests/cases/trial_off_grid.tcl
@@ -455,7 +498,7 @@ check: $(PLACE_DEF) $(SLICES_DB)
 # Scan shift through every chain at 100 MHz and the four-state reset run, on the RTL and on a netlist with scan,
 # each followed by its bad case, which must fail. OWN_NETLIST is the placed netlist in CI, with the chains of
 # placement, and the final one at sign-off, with the chains as the clock tree stage reordered them.
-OWN_DIR := $(if $(ECO),$(BUILD)/own_checks,build/own_checks)
+OWN_DIR := $(if $(ECO)$(GRADE),$(BUILD)/own_checks,build/own_checks)
 OWN_NETLIST := $(if $(ECO),$(FINAL_NETLIST),$(PLACE_NETLIST))
 SCAN_CHAINS := $(if $(ECO),$(PATCH_CHAINS),$(PLACE_CHAINS))
 CONES_CASE := tests/cases/eco_cones_read_bit.patch
@@ -463,7 +506,7 @@ FINAL_CHAINS := $(if $(ECO),$(PATCH_CHAINS),$(CTS_DIR)/scan_chains.txt)
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator '$(SIM_FOUR_STATE)' --chains $(SCAN_CHAINS)
 RESET_X = python3 scripts/reset_x.py --simulator '$(SIM_FOUR_STATE)' --design $(DESIGN_JSON)
 
-own: $(OWN_NETLIST) $(if $(ECO),$(DESIGN_JSON),$(PLACE_DB))
+own: $(OWN_NETLIST) $(if $(ECO),,$(PLACE_DB)) $(if $(ECO_SOURCE),$(DESIGN_JSON))
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_shift
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_swapped_si --case tests/cases/scan_swapped_si.txt
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_chain_short --case tests/cases/scan_chain_short.txt
@@ -479,13 +522,20 @@ endif
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-bench: $(if $(ECO),$(DESIGN_JSON))
+bench: $(if $(ECO_SOURCE),$(DESIGN_JSON))
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/$(SIGNOFF_NAME)_bench
 
-# The ECOs' testbench checks run on their patched copies of the sources.
+# The locked files of a configuration, alone.
+.PHONY: lock
+lock: $(if $(ECO_SOURCE),$(DESIGN_JSON))
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock --out build/signoff/$(SIGNOFF_NAME)_lock
+
+# The ECOs' testbench checks run on their patched copies of the sources. A speed grade shares its ECO's sources and
+# bench, so CI checks its locked files alone.
 ci: bench place equiv early check own
 	@for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco THREADS=8 bench || exit 1; done
-	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check, own gate-level checks and the ECOs' bench checks passed"
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade lock || exit 1; done
+	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check, own gate-level checks, the ECOs' bench checks and the grades' locked files passed"
 
 # Hold buffers by path class, polarity inverters and cell area by floorplan band, measured on the final layout.
 # The target has no prerequisites because it must never rebuild the layout it measures; a missing input fails it.
@@ -517,18 +567,44 @@ SIGNOFF_FLAGS :=
 # The ECO stage's endpoint slacks against sign-off's on the same layout: the stage may read no more hold slack
 # than sign-off by more than the ECO's hold margin.
 ECO_HOLD_MARGIN := $(shell sed -n 's/^set eco_hold_margin \([0-9.]*\).*/\1/p' flow/settings_route.tcl)
-SLACK_COMPARE = python3 scripts/compare_slack.py --stage $(ECO_DIR)/reports --tag eco --signoff $(SIGNOFF_OUT)/timing/func
+SLACK_COMPARE = python3 scripts/compare_slack.py --stage $(COMPARE_STAGE) --signoff $(SIGNOFF_OUT)/timing/func
 
-# The release is signed off first, then each ECO on its own build.
-FROZEN_START := $(if $(ECO),$(RELEASE_FINAL_DEF),$(ROUTE_DEF))
+# A grade's pins and outline are held against the release whose function it implements, built by a make of its own.
+ifneq ($(GRADE),)
+GRADE_RELEASE_DEF := build/$(TOP)_$(GRADE_RELEASE)/final/$(TOP).def
+
+.PHONY: grade-release
+grade-release:
+	@$(MAKE) --no-print-directory ECO=$(GRADE_RELEASE) GRADE= final
+
+$(GRADE_RELEASE_DEF): grade-release ;
+endif
+
+# A grade keeps the M8 and M9 supply wires of the release that it replaces, which no [frozen] key covers; the bad
+# case moves one M9 strap.
+SUPPLY_COMPARE = python3 scripts/compare_supply.py --reference $(FROZEN_START) --layer M8 --layer M9
+SUPPLY_CASE := tests/cases/supply_m9_strap_moved.sed
+ifneq ($(GRADE),)
+SUPPLY_CHECK = $(SUPPLY_COMPARE) --layout $(FINAL_DEF) || status=1; \
+    echo "supply comparison on a bad case ($(notdir $(SUPPLY_CASE))), which must fail:"; \
+    sed -f $(SUPPLY_CASE) $(FINAL_DEF) > $(MEASURE_DIR)/supply_case.def; \
+    if $(SUPPLY_COMPARE) --layout $(MEASURE_DIR)/supply_case.def > $(MEASURE_DIR)/supply_case.log 2>&1; then \
+        echo "the supply comparison passed a bad case"; status=1; fi; \
+    rm -f $(MEASURE_DIR)/supply_case.def; grep "FAIL" $(MEASURE_DIR)/supply_case.log || status=1;
+endif
+
+# The release is signed off first, then each ECO and each speed grade on its own build.
+FROZEN_START := $(if $(ECO),$(RELEASE_FINAL_DEF),$(if $(GRADE),$(GRADE_RELEASE_DEF),$(ROUTE_DEF)))
+SLICES_LIST := $(if $(ECO),$(RELEASE_BUILD),$(BUILD))/slices/slices.txt
 
 .PHONY: signoff-design
 
-ifeq ($(ECO),)
+ifeq ($(ECO)$(GRADE),)
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-design || status=1; \
 	for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-design || status=1; done; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-design || status=1; done; \
 	exit $$status
 else
 signoff: signoff-design
@@ -546,7 +622,8 @@ signoff-design: $(SYNTH_NETLIST) $(FROZEN_START) $(FINAL_DEF) $(FINAL_GDS) $(HAN
 	$(MAKE) --no-print-directory own OWN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) || status=1; \
 	$(MAKE) --no-print-directory trial || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
-	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FINAL_DEF) $(RELEASE_BUILD)/slices/slices.txt || status=1; \
+	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FINAL_DEF) $(SLICES_LIST) || status=1; \
+	$(SUPPLY_CHECK) \
 	$(CELL_REPORT) --max-slvt-pct $(SLVT_MAX_PCT) $(FINAL_NETLIST) > /dev/null || status=1; \
 	exit $$status
 

@@ -220,6 +220,11 @@ foreach sdc_file $sdc_files {
     read_sdc $sdc_file
 }
 set_propagated_clock [all_clocks]
+
+# A speed grade keeps the insertion delay of the release that it replaces.
+if {[info exists clock_insertion_targets]} {
+    source $flow_dir/clock_insertion.tcl
+}
 estimate_parasitics -placement
 report_corner_timing "after the tree" $timing_report
 

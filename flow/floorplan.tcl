@@ -33,7 +33,12 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 
 source $flow_dir/macros.tcl
-source $flow_dir/pins.tcl
+# A speed grade takes its pins from the release that it replaces.
+if {[info exists pin_source_def]} {
+    source $flow_dir/pins_copy.tcl
+} else {
+    source $flow_dir/pins.tcl
+}
 
 # TAPS
 # The platform's tap script reads its settings from the environment.
@@ -44,6 +49,10 @@ source $platform_dir/openRoad/tapcell.tcl
 
 source $flow_dir/pdn.tcl
 source $flow_dir/scan_swap.tcl
+# A speed grade may take its clock gates in another flavour.
+if {[info exists clock_gate_flavour]} {
+    source $flow_dir/clock_gate_flavour.tcl
+}
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \

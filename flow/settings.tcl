@@ -108,3 +108,8 @@ set slice_columns 2                         ;# per register and SRAM
 # PLACEMENT
 set place_density 0.64
 set admission_registers {u_admission.* u_input*.* u_bank*.u_queue.free_count*}
+
+# A speed grade's own settings come after these.
+if {[info exists ::env(FRE_GRADE_SETTINGS)]} {
+    source $::env(FRE_GRADE_SETTINGS)
+}

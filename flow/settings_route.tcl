@@ -56,3 +56,8 @@ set eco_slew_margin $slew_margin            ;# percent of each slew limit
 set eco_report_bound 40.0                   ;# ps: endpoint slacks under this are written for comparison
 set eco_route_attempts 3                    ;# detailed routes in a round, counting the first
 set eco_rounds 2
+
+# A speed grade's own settings come after these.
+if {[info exists ::env(FRE_GRADE_SETTINGS)]} {
+    source $::env(FRE_GRADE_SETTINGS)
+}

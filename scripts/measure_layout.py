@@ -481,6 +481,33 @@ def cell_groups(path, sizes, scan_enable, expected):
     return lines
 
 
+FLAVOUR = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL))\s+\S+\s*\(")
+FLAVOUR_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+
+def flavours(netlist, figures):
+    counts = Counter()
+    with open(netlist) as text:
+        for line in text:
+            match = FLAVOUR.match(line)
+            if match and not match.group(1).startswith(("TAPCELL", "FILLER", "DECAP")):
+                counts[match.group(2)] += 1
+    total = sum(counts.values())
+    require(total > 0, f"{netlist}: no standard cell of a known flavour")
+    lines = [f"netlist: {netlist}, taps, fill and SRAMs aside"]
+    for flavour in ("R", "L", "SL"):
+        lines.append(f"{FLAVOUR_NAMES[flavour]:5s} {counts[flavour]:7d} {100 * counts[flavour] / total:6.1f}%")
+    groups = ("sequential", "combinational", "clock", "macro", "total")
+    corners = sorted({key.split("_")[1] for key in figures if key.startswith("leakage_")})
+    require(corners, "no leakage figures from the layout tool")
+    lines.append("leakage (mW)  " + " ".join(f"{group:>13s}" for group in groups) + "    standard cells")
+    for corner in corners:
+        values = [float(figures[f"leakage_{corner}_{group}_mw"]) for group in groups]
+        lines.append(f"{corner:13s} " + " ".join(f"{value:13.4f}" for value in values)
+                     + f" {values[-1] - values[3]:13.4f}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -519,6 +546,10 @@ def main():
         require(args.netlist, "no netlist for the cell groups")
         out.append(f"netlist: {args.netlist[0]}, taps, fill and SRAMs aside")
         out.extend(cell_groups(args.netlist[0], sizes, args.scan_enable, int(figures["logic_cells"])))
+
+        out.append("")
+        out.append("THRESHOLD VOLTAGES AND LEAKAGE")
+        out.extend(flavours(args.netlist[0], figures))
 
         out.append("")
         out.append("FLOORPLAN OCCUPANCY")

@@ -483,6 +483,19 @@ foreach inst [$block getInsts] {
     incr cell_count
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
+# LEAKAGE
+# Leakage does not depend on activity, so the default activity serves.
+set leakage [dict create]
+foreach corner $corners {
+    with_output_to_variable power_text {report_power -corner $corner -digits 6}
+    foreach group {Sequential Combinational Clock Macro Total} {
+        if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)\\s+" $power_text -> watts]} {
+            error "no $group leakage in the power report at $corner"
+        }
+        dict set leakage ${corner}_[string tolower $group] [expr {1e3 * $watts}]
+    }
+}
+
 set channel [open $output_dir/layout_figures.txt w]
 puts $channel "database $::env(FRE_INPUT)"
 puts $channel "parasitics $::env(FRE_SPEF)"
@@ -497,5 +510,8 @@ puts $channel "flops $flop_count"
 puts $channel "flops_with_polarity_inverter $flops_with_inverter"
 puts $channel "polarity_inverters [dict size $inverters]"
 puts $channel "polarity_inverter_area_um2 [format %.3f $inverter_area]"
+dict for {key milliwatts} $leakage {
+    puts $channel "leakage_${key}_mw [format %.5f $milliwatts]"
+}
 close $channel
 puts "polarity inverters: [dict size $inverters] on $flops_with_inverter of $flop_count flops"
