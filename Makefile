@@ -558,6 +558,18 @@ measure:
 	    > $(MEASURE_DIR)/no_srams.log 2>&1; then echo "the measurement passed a bad case"; exit 1; fi; \
 	    rm -f $(MEASURE_DIR)/no_srams.def; grep "FAIL" $(MEASURE_DIR)/no_srams.log
 
+# Worst setup path of each path class at SS, on the final database with the ECO stage's extraction.
+CLASSES_DIR := $(BUILD)/classes
+
+.PHONY: classes
+
+classes:
+	@mkdir -p $(CLASSES_DIR)
+	@$(call logged,$(CLASSES_DIR)/path_classes.log, \
+	    FRE_INPUT=$(FINAL_DB) FRE_SPEF=$(ECO_SPEF) FRE_SDC=$(SDC_FUNC) FRE_OUTPUT=$(CLASSES_DIR) FRE_THREADS=$(THREADS) \
+	    $(LAYOUT) scripts/path_classes.tcl)
+	@cat $(CLASSES_DIR)/path_classes.txt
+
 # The whole sign-off of the routed design, then the project's own checks on the final netlist and database, the
 # trial placement of the abstract and the layout measurements.
 SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
@@ -622,6 +634,7 @@ signoff-design: $(SYNTH_NETLIST) $(FROZEN_START) $(FINAL_DEF) $(FINAL_GDS) $(HAN
 	$(MAKE) --no-print-directory own OWN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) || status=1; \
 	$(MAKE) --no-print-directory trial || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
+	$(MAKE) --no-print-directory classes || status=1; \
 	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FINAL_DEF) $(SLICES_LIST) || status=1; \
 	$(SUPPLY_CHECK) \
 	$(CELL_REPORT) --max-slvt-pct $(SLVT_MAX_PCT) $(FINAL_NETLIST) > /dev/null || status=1; \

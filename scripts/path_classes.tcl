@@ -19,7 +19,14 @@ foreach path [concat $::env(FRE_INPUT) $spef] {
 }
 
 source $flow_dir/corners.tcl
+# The parasitics come before the constraints, as at sign-off, since the port budgets' reference register is
+# chosen when the constraints are read.
 read_db $::env(FRE_INPUT)
+if {$spef ne ""} {
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
 set ::clock_tree_built 1
 foreach sdc $::env(FRE_SDC) {
     read_sdc $sdc
@@ -29,10 +36,6 @@ if {$spef eq ""} {
     source $platform_dir/setRC.tcl
     estimate_parasitics -global_routing
     set spef "global routing estimate"
-} else {
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
 }
 
 set registers [all_registers -edge_triggered]
