@@ -39,6 +39,10 @@ specification and the first patched layout against the requirements and the
 plan alone, before the patch was signed off. Where a case was not fixed in
 the RTL, the specification now states the behaviour and the README lists it.
 
+R41 to R50 come from a reading of the plan of the 1.25 GHz speed grade and
+its locked limits against the requirements alone, before its first full
+layout (run r10 had reached global route).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 29 25
@@ -468,6 +472,97 @@ the RTL, the specification now states the behaviour and the README lists it.
      - note
      - Row corrected.
      - bounds checks of the patched testbench
+   * - R41
+     - The accumulate loop's budget of 675 ps left out the 56 ps by which
+       its launch clock trails its capture clock in release 1.3; with it the
+       loop has 619 ps, and it missed by 34.3 ps at 0.8 ns (r9).
+     - major
+     - Budget restated as 619 ps. The select registers would move to a later
+       clock branch if the loop missed at global route; it met there (+14.9
+       ps, r10) and at extraction (+28.4 ps, r10), so they stay.
+     - path classes at global route and extraction of runs r10 and r11, and
+       sign-off's setup at SS
+   * - R42
+     - The plan's ``pkt_ready`` derivation gave 845 ps of path against
+       855 ps required (10 ps of slack, not the 18.3 ps of the table),
+       counted the 32 ps hold buffer twice in its gain, and did not give the
+       120 ps left from the port to the enable.
+     - major
+     - Derivation restated from the r9 path (752.4 ps at the port, 925.7 ps
+       at the enable, 855.1 ps required at 800 ps), with the uncertainty in
+       the required time, and the class budgeted as 120 ps from the port to
+       the enable. The gate's 160 ps lead stays; the class met at extraction
+       (+25.3 ps at the enable, r10).
+     - path classes of runs r10 and r11 (no hold buffer on the port net),
+       sign-off's setup and hold
+   * - R43
+     - The plan capped the insertion delay (under 280 ps) but the node
+       balances its tree to release 1.3's 281.3 ps; an LVT tree at 240 ps
+       would take 40 ps from every input port at SS in the node.
+     - major
+     - A chain of RVT buffers at each clock root after the tree brings the
+       mean insertion delay back toward release 1.3's at both corners; the
+       integration notes give both corners and the difference.
+     - clock tree stage's insertion report and sign-off's clock latency
+       figures of run r11
+   * - R44
+     - One constraint set for every build could change the released values
+       (a share of the period gives 600.000075 ps, not 600 ps) and so the
+       released layouts.
+     - major
+     - The defaults are the released literals (888.889 ps and 600 ps); the
+       grade's values come from the environment. Every grade step is read
+       only with the grade's settings.
+     - ``make final`` and ``make ECO=eco1 final`` at the grade's commit:
+       final DEFs byte for byte releases 1.2's and 1.3's
+   * - R45
+     - The leakage recovery's take-back ended only when no path was under a
+       margin, so an endpoint already under one before the pass never let it
+       end; and a swap on a side load moves a path that holds no swapped
+       cell.
+     - major
+     - Each pass is judged against the endpoints' slacks before it; a worse
+       endpoint takes back the swaps on the nets of its path's cells and on
+       its registers' leaf clock nets, then up to three nets further, then
+       the whole pass; a cell with a pin on a clock net but a flop's clock
+       pin never swaps.
+     - the stage on release 1.3's database at 0.8 ns (62 endpoints already
+       under a margin, WNS -70.6 ps before and after) and on run r11
+   * - R46
+     - The 675 ps budget left out the 5% derates on the clock paths after
+       launch and capture part, up to about 25 ps across the die.
+     - minor
+     - Stated in the budgets; the path-class slacks include it.
+     - path classes of runs r10 and r11
+   * - R47
+     - The IR-drop estimate said under 2% at the top of its own power range,
+       and quoted 1.40% against 0.7 V where the corner is 0.63 V.
+     - minor
+     - Restated as 1.8 to 2.6% of 0.63 V, with release 1.3's 9.8 mV as
+       1.56% of 0.63 V.
+     - sign-off's IR check of run r11
+   * - R48
+     - The admission loop and the one-period bounds of ``rst_n`` and the
+       crossings were missing from the budgets, and the trial that the plan
+       cited had no section.
+     - minor
+     - Both added to the budgets; the trials have their section.
+     - path classes of runs r10 and r11
+   * - R49
+     - ``[frozen]`` keeps pins, their order and the outline, but not the M8
+       and M9 supply straps that the plan promises; the views' cell name was
+       not stated.
+     - minor
+     - A script compares the final DEF's M8 and M9 supply wires with release
+       1.3's (its bad case moves one M9 strap), run by ``make signoff``; the
+       cell stays ``fre``.
+     - supply comparison and its bad case in ``make signoff``
+   * - R50
+     - The plan left the 90% aim undefined, gave release 1.2's leakage as the
+       baseline, and counted ECO 1's patches two ways.
+     - minor
+     - Wording fixed; release 1.3's leakage is the baseline.
+     - none needed
 
 The following were checked and found sound: the negation of -2^23 with a
 negate bit and carry-in, the three-cycle forwarding depth, first-touch zero, a
