@@ -130,7 +130,31 @@ lappend generated ""
 
 set delay_count 0
 set override_count 0
+# A value that the constraints take from the environment, with a literal
+# default, is written out as the value that this session read; the block
+# that chooses it and the comment above it are left out.
+set environment_values [dict create]
+set skip_to_close 0
 foreach line $source_lines {
+    if {$skip_to_close} {
+        if {[regexp {^\s*set\s+(\w+)\s} $line -> variable]} {
+            dict set environment_values $variable [set ::$variable]
+        }
+        if {[regexp {^\}\s*$} $line]} {
+            set skip_to_close 0
+        }
+        continue
+    }
+    if {[regexp {^if \{\[info exists ::env\(\w+\)\]\} \{$} $line]} {
+        while {[regexp {^\s*#} [lindex $generated end]]} {
+            set generated [lrange $generated 0 end-1]
+        }
+        set skip_to_close 1
+        continue
+    }
+    dict for {variable value} $environment_values {
+        set line [string map [list "\$$variable" $value] $line]
+    }
     if {[regexp {^\s*#} $line]} {
         lappend generated $line
         continue
