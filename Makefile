@@ -525,17 +525,18 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench: $(if $(ECO_SOURCE),$(DESIGN_JSON))
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/$(SIGNOFF_NAME)_bench
 
-# The locked files of a configuration, alone.
+# The locked files of a configuration, with the design check so that the run judges something where no lock is
+# beside the checkout.
 .PHONY: lock
 lock: $(if $(ECO_SOURCE),$(DESIGN_JSON))
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock --out build/signoff/$(SIGNOFF_NAME)_lock
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design --out build/signoff/$(SIGNOFF_NAME)_lock
 
 # The ECOs' testbench checks run on their patched copies of the sources. A speed grade shares its ECO's sources and
-# bench, so CI checks its locked files alone.
+# bench, so CI checks its locked files and design alone.
 ci: bench place equiv early check own
 	@for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco THREADS=8 bench || exit 1; done
 	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade lock || exit 1; done
-	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check, own gate-level checks, the ECOs' bench checks and the grades' locked files passed"
+	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check, own gate-level checks, the ECOs' bench checks and the grades' lock and design checks passed"
 
 # Hold buffers by path class, polarity inverters and cell area by floorplan band, measured on the final layout.
 # The target has no prerequisites because it must never rebuild the layout it measures; a missing input fails it.
