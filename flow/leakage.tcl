@@ -9,8 +9,9 @@ source $::env(FRE_LAYOUT_HOOKS)
 # (SLVT to LVT, LVT to RVT), which has the same footprint and pins, so no
 # cell moves and no wire changes. Passes go from large slack to small, and an
 # endpoint that a pass takes under the stage's margins, or further under,
-# gets the pass's swaps around its path back. The clock network and the
-# sliced registers keep their cells.
+# gets the pass's swaps around its path back; so does a pin that a pass takes
+# over a slew or capacitance limit. The clock network and the sliced
+# registers keep their cells.
 set sdc_files $::env(FRE_SDC)
 set input_db $::env(FRE_INPUT)
 set input_spef $::env(FRE_SPEF)
@@ -206,6 +207,32 @@ proc take_back {name} {
     return 1
 }
 
+# Pins over a slew or capacitance limit, with the scan enable's case lifted
+# so that its tree counts, as the ECO stage counts them.
+proc electrical_violations {} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set_case_analysis 0 [get_ports $::scan_enable_port]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Pins over a limit that were not over it before the pass.
+proc new_violations {before} {
+    set found {}
+    foreach pin [electrical_violations] {
+        if {[lsearch -exact -sorted $before $pin] < 0} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
 # Cells that share a signal net with the given cells, repeated reach times.
 proc cells_within {cells reach} {
     set found [dict create]
@@ -235,6 +262,8 @@ proc cells_within {cells reach} {
     return [dict values $found]
 }
 
+log "pins over a slew or capacitance limit before: [llength [electrical_violations]]"
+
 set total_swaps 0
 foreach threshold $leakage_slack_steps {
     # The swaps of this pass, cell name to the flavour before it.
@@ -243,6 +272,7 @@ foreach threshold $leakage_slack_steps {
     # spent twice.
     set pass [dict create]
     set before [endpoint_misses]
+    set electrical_before [electrical_violations]
     set ranked {}
     foreach inst $candidates {
         if {[flavour_of $inst] ne "R"} {
@@ -273,12 +303,15 @@ foreach threshold $leakage_slack_steps {
     # that it passes on, through the timer's worst slew at each pin even from
     # a side input. Each new miss's path takes back the pass's swaps on the
     # nets of its cells, and the flops on the leaf clock nets of its launch
-    # and capture registers; where that leaves a miss, the reach grows by one
-    # net at a time, up to three.
+    # and capture registers. A swap to a weaker twin also raises the slew on
+    # its output net, so each pin newly over a slew or capacitance limit takes
+    # back the swaps around it. Where that leaves a miss, the reach grows by
+    # one net at a time, up to three.
     set reach 1
     for {set round 0} {$round < $leakage_revert_rounds} {incr round} {
         set paths [new_misses $before]
-        if {[llength $paths] == 0} {
+        set pins [new_violations $electrical_before]
+        if {[llength $paths] == 0 && [llength $pins] == 0} {
             break
         }
         set taken 0
@@ -305,6 +338,15 @@ foreach threshold $leakage_slack_steps {
                 incr taken [take_back [$inst getName]]
             }
         }
+        foreach pin $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            foreach inst [cells_within [list [$iterm getInst]] $reach] {
+                incr taken [take_back [$inst getName]]
+            }
+        }
         if {$taken == 0} {
             if {$reach == 3} {
                 break
@@ -312,18 +354,24 @@ foreach threshold $leakage_slack_steps {
             incr reach
         }
     }
+
     set listed {}
     set left [llength [new_misses $before listed]]
+    set over [new_violations $electrical_before]
+    if {[llength $over] > 0} {
+        incr left [llength $over]
+        lappend listed {*}[lmap pin [lrange $over 0 4] {string cat "slew or capacitance " $pin}]
+    }
     if {$left > 0} {
-        log "pass at $threshold ps: $left endpoints still worse than before, so the whole pass is taken back"
+        log "pass at $threshold ps: $left endpoints or pins still worse than before, so the whole pass is taken back"
         foreach line [lrange $listed 0 9] {
             log "    $line"
         }
         foreach name [dict keys $pass] {
             take_back $name
         }
-        if {[llength [new_misses $before]] > 0} {
-            error "endpoints are worse than before the pass with every swap of it taken back"
+        if {[llength [new_misses $before]] > 0 || [llength [new_violations $electrical_before]] > 0} {
+            error "endpoints or pins are worse than before the pass with every swap of it taken back"
         }
     }
     incr total_swaps [dict size $pass]
@@ -333,6 +381,7 @@ foreach threshold $leakage_slack_steps {
 
 set end_counts [flavour_counts]
 log "flavours after: RVT [dict get $end_counts R], LVT [dict get $end_counts L], SLVT [dict get $end_counts SL]"
+log "pins over a slew or capacitance limit after: [llength [electrical_violations]]"
 foreach corner $corners {
     log [format "standard-cell leakage at %s: %.4f -> %.4f mW" $corner [dict get $start_leakage $corner] \
         [leakage_mw $corner]]
