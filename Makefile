@@ -44,6 +44,7 @@ GRADE_FILES :=
 GRADE_DONT_USE :=
 GRADE_PIN_DEF :=
 GRADE_LEAKAGE :=
+ECO_SOURCE_OPTIONS :=
 ifneq ($(GRADE),)
 include grade/$(GRADE).mk
 endif
@@ -113,11 +114,12 @@ ECO_COPIED := design.json $(shell python3 -c 'import json; d = json.load(open("d
 
 $(BUILD)/source.sha256: FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ECO_COPIED) $(ECO_PATCHES) scripts/eco_source.py
+	@$(STAMP) $@ $(ECO_COPIED) $(ECO_PATCHES) scripts/eco_source.py --text '$(ECO_SOURCE_OPTIONS)'
 
 $(DESIGN_JSON): $(BUILD)/source.sha256
 	@echo "sources of $(notdir $(BUILD)): $(ECO_PATCHES)"
-	@python3 scripts/eco_source.py --out $(ECO_SOURCE) $(addprefix --patch ,$(ECO_PATCHES)) > $(BUILD)/source.log \
+	@python3 scripts/eco_source.py --out $(ECO_SOURCE) $(addprefix --patch ,$(ECO_PATCHES)) $(ECO_SOURCE_OPTIONS) \
+	    > $(BUILD)/source.log \
 	    || { cat $(BUILD)/source.log; exit 1; }
 
 $(RTL_FILES): $(DESIGN_JSON) ;

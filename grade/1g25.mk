@@ -5,6 +5,8 @@ GRADE_RELEASE := eco1
 GRADE_PIN_DEF := build/$(TOP)_eco1/final/$(TOP).def
 ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_spec.patch eco/eco1_bench.patch
 ECO_SOURCE := $(BUILD)/src
+# The copy's design.json gives the core clock the grade's period, at which the bench runs.
+ECO_SOURCE_OPTIONS := --clock clk=0.8
 DESIGN_JSON := $(ECO_SOURCE)/design.json
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 SIGNOFF_CONFIG := signoff/fre_1g25.toml

@@ -13,6 +13,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder of the patched copy, under the project's root")
     parser.add_argument("--patch", action="append", default=[], help="a patch for patch -p1, in order")
+    parser.add_argument("--clock", action="append", default=[],
+                        help="PORT=NS: the copy's design.json gives that clock this period and target")
     args = parser.parse_args()
 
     root = Path.cwd()
@@ -56,6 +58,14 @@ def main():
     patched["bench"]["files"] = [moved(name) for name in patched["bench"]["files"]]
     patched["spec"] = moved(patched["spec"])
     patched["model"] = moved(patched["model"])
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in patched["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            print(f"eco source: no clock {port} in design.json, or no period in {setting}", file=sys.stderr)
+            return 1
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
     (out / "design.json").write_text(json.dumps(patched, indent=2) + "\n")
     print(f"eco source: {out} holds the design with {len(args.patch)} patches applied")
     return 0
