@@ -285,7 +285,11 @@ every class met at both (``runs/r10_grade_trials.rst``). Run r11 added the
 insertion chain (``clk`` 270.3 and 161.2 ps at SS and FF after the tree,
 ``cfg_clk`` 155.1 and 86.9 ps) and the leakage recovery, whose first form
 swapped a whole pass at once and kept too little. Run r12 is the layout of
-the release, with the stage's 10 ps setup margin (``runs/r12_grade_1g25.rst``).
+the release, with the stage's 10 ps setup margin and its slew check
+(``runs/r12_grade_1g25.rst``): sign-off setup +15.2 ps at SS, hold +3.7 ps
+at FF, 78.4% RVT, 21.0% LVT and 0.6% SLVT, standard-cell leakage 0.2775 mW
+at SS (release 1.3: 0.2365 mW), power 91.3 mW and static drop 10.6 mV
+(1.69% of 0.63 V).
 
 
 Sign-off

@@ -10,6 +10,80 @@ layout (run r7) with ECO 1 built into it. Its outline, pins and supply straps
 are those of release 1.1.
 
 
+Speed grade 1g25 (release 1.4)
+------------------------------
+
+Release 1.4 adds a faster bin of release 1.3, ``fre_1g25``: the same
+function and the same pins with ``clk`` at 1.25 GHz (0.8 ns). It is a new
+layout of the same RTL, built by ``make GRADE=1g25 handoff`` into
+``build/fre_1g25/handoff/``, and release 1.3 stays as released. The node
+swaps the views of its four instances and moves nothing.
+
+What is the same:
+
+- the cell name (``fre``), outline, every pin with its layer, shape and
+  place, the pin order on each edge, and the M8 and M9 supply straps, so
+  ``fre.lef`` is byte for byte release 1.3's (checked in run r12);
+- the register map, the reset behaviour and the boot order of release 1.3
+  (CTRL.enable last), and the scan ports and their 16 chains;
+- ``cfg_clk`` at 250 MHz, scan shift at 100 MHz, and the port delays outside
+  the block: 355 ps at the pair-result ports, 445 ps at the packet port and
+  2.0 ns at the register port, so that the block keeps 445 ps for the pair
+  ports and 355 ps for the packet port at 0.8 ns.
+
+What differs:
+
+- ``clk`` is 0.8 ns in ``fre_ss.sdc`` and ``fre_ff.sdc`` and in the timing
+  views, whose port timing is the new layout's (the stand-alone constraints match the block's port slacks within 0.001 ps at SS and FF).
+- The mean clock insertion delay at the registers, to which the node
+  balances its tree, is held near release 1.3's by a buffer at each clock
+  root, but an LVT tree cannot match both corners:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 25 25 25 25
+
+     * - Clock
+       - Corner
+       - Release 1.3 (ps)
+       - Grade (ps)
+     * - ``clk``
+       - SS
+       - 281.3
+       - 265.0
+     * - ``clk``
+       - FF
+       - 151.3
+       - 157.5
+     * - ``cfg_clk``
+       - SS
+       - 157.1
+       - 152.6
+     * - ``cfg_clk``
+       - FF
+       - 83.6
+       - 85.7
+
+  A node that keeps its tree clocks the grade's registers 16.3 ps earlier
+  than release 1.3's at SS, which takes that much from the inputs' setup
+  and gives it to the outputs, and 6.2 ps later at FF, which takes that
+  much hold from the inputs. Otherwise the node balances its tree again to
+  these figures.
+- Power is 91.3 mW at TT on the workload at 1.25 GHz (release 1.3:
+  83.4 mW at 1.125 GHz), and the block's static drop is 10.6 mV
+  (1.52% of the 0.7 V supply of sign-off's drop analysis, 1.69% of
+  0.63 V). That leaves the node's grid 8.3 mV of the 18.9 mV that 3% of
+  0.63 V allows, against 9.1 mV with release 1.3.
+- The cells are mostly RVT with LVT on the faster paths (78.4% RVT, 21.0% LVT and 0.6% SLVT of 47,183 cells), so
+  standard-cell leakage is 0.2775 mW at SS and 0.0290 mW at TT,
+  against release 1.3's 0.2365 and 0.0295 mW. The register files' leakage is
+  unchanged.
+- ``fre.gds``, ``fre.v`` and ``fre.spef`` are new.
+
+The trial placement of four copies (``make GRADE=1g25 trial``) and the
+stand-alone constraints check passed on the grade's views (two R0 and two MY copies, all 2,216 pins routed with no violation; 554 ports and 1,016 slacks within 0.001 ps, run r12).
+
+
 Changes in release 1.3
 ----------------------
 

@@ -1,6 +1,31 @@
 Kniphofia-FRE release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 adds the speed grade ``fre_1g25``: release 1.3's function with
+the core clock at 1.25 GHz (0.8 ns), pin for pin with release 1.3, as a new
+layout of the same RTL (the plan of the grade). Release 1.3 stays as
+released: ``make final`` still rebuilds release 1.2 and ``make ECO=eco1
+final`` release 1.3, byte for byte, and both still sign off. Run r12 is the grade's layout; its sign-off
+ended in SIGNOFF PASS with setup +15.2 ps at SS and hold +3.7 ps at FF.
+
+It adds:
+
+- ``make GRADE=1g25``, which builds the grade from synthesis in
+  ``build/fre_1g25``, and ``signoff/fre_1g25.toml`` with the grade's locked
+  limits and a ``[frozen]`` table that holds its pins, pin order and outline
+  to release 1.3's;
+- one set of constraints for both speed grades, with the core period and
+  the admission budget from the environment and the released values as
+  defaults;
+- LVT as the base flavour, the clock gates in LVT, a buffer at each clock
+  root that holds the insertion delay near release 1.3's, and a leakage
+  recovery stage that swaps cells with slack back to RVT on the routed
+  design;
+- the hand-off views of the grade, whose LEF is byte for byte release 1.3's.
+
 Release 1.3
 -----------
 

@@ -113,3 +113,32 @@ them before extraction. The stage leaves them as they are.
 An interleaved first version, which timed each cell after swapping the one
 before it, took seven minutes a pass; choosing by group takes about two
 minutes for the whole stage.
+
+
+r11: sign-off
+-------------
+
+The whole sign-off of r11's layout (0.268 mW of standard-cell leakage at
+SS, 79.7% RVT) passed setup (+15.6 ps at SS) and hold (+3.7 ps at FF) and 26
+checks, and failed three::
+
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 79 pins over; worst u_bank0.read_addend_reg[62]$_SDFF_PP0_/SE 0.3264 ns (at most 0.32)
+  ERROR ir           0 of 1 items passed
+        error run: the workload's power is not known (period/clk: the workload test=workload runs clk at 0.888 ns,
+        and the mode func signs it off at 0.8 ns; pass the bench that period in power.workload)
+  FAIL  power        3 of 4 items passed
+
+The leakage recovery had swapped the scan enable's buffers to RVT. In mode
+``func`` the scan enable is a constant, so those buffers had no timing and
+every pass took them, and their slew at the scan flops' SE pins rose over
+the Liberty limit of 320 ps. The stage now counts pins over a slew or
+capacitance limit with the scan enable's case lifted, as the ECO stage does,
+and takes back the swaps around each new one in the same loop as the timing
+misses; a first version that ran that loop after the timing loop took back a
+whole pass, because putting cells back to LVT made a scan path's hold worse.
+
+The workload ran at design.json's 0.889 ns period. The grade's copy of the
+sources now gives ``clk`` 0.8 ns in its design.json, so every bench run, the
+workload included, runs at the grade's period; the locked bench passes all
+12 runs at 0.8 ns with 1.809 pairs per cycle.

@@ -152,3 +152,43 @@ design, from the LEF sizes.
      - 0 (router, patch and ECO stage); 0 (DRC deck)
      - 8,269 cells, 2,247 SRAMs (55.8%)
      - ``r8_eco1.rst``
+   * - r9
+     - release 1.3's final database timed at 0.8 ns, path classes; leakage recovery tried on it
+     - 16
+     - -70.6 (extracted, func SS, 0.8 ns)
+     - -837.1
+     - +4.7 (extracted, FF)
+     - not run
+     - not run
+     - release 1.3's
+     - ``r9_release13_at_0p8ns.rst``
+   * - r10
+     - grade 1g25: synthesis at 0.8 ns in LVT and SLVT to the ECO stage
+     - 16
+     - +17.5 (extracted, func SS, 0.8 ns); +10.8 at global route
+     - 0
+     - +4.6 (extracted, FF, after the ECO stage)
+     - 5 edges after the router's passes, none short of tracks
+     - 0 (router)
+     - not recorded
+     - ``r10_grade_trials.rst``
+   * - r11
+     - grade 1g25: insertion chain and leakage recovery; whole sign-off
+     - 16
+     - +15.6 (sign-off, func SS, 0.8 ns)
+     - 0
+     - +3.7 (sign-off, func FF)
+     - 5 edges after the router's passes, none short of tracks
+     - 0 (router); 0 (DRC deck)
+     - 8,260 cells, 2,247 SRAMs
+     - ``r10_grade_trials.rst``; sign-off failed on slew at 79 scan-enable pins and could not run the workload at 0.8 ns
+   * - r12
+     - grade 1g25, release 1.4: leakage recovery with its slew check, bench at 0.8 ns; whole sign-off
+     - 16
+     - +15.2 (sign-off, func SS, 0.8 ns)
+     - 0
+     - +3.7 (sign-off, func FF)
+     - 5 edges after the router's passes, none short of tracks
+     - 0 (router, also after the ECO); 0 (DRC deck)
+     - 8,260 cells, 2,247 SRAMs (55.7%)
+     - ``r12_grade_1g25.rst``

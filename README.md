@@ -7,7 +7,9 @@ in four SRAM-backed accumulator banks, and when both ports have finished a
 home box it sends the touched atoms of that box, two per 256-bit flit, on the
 packet port while the other box goes on accumulating. A register port on its
 own 250 MHz clock holds destination IDs, box sizes, tile counts and counters.
-The node places four copies of the macro.
+The node places four copies of the macro. Release 1.4 adds a faster bin,
+the speed grade `fre_1g25`, with the core clock at 1.25 GHz and the same
+pins.
 
 ![Routed fre, release 1.3, run r8](doc/figures/fre_eco1_final.png)
 
@@ -20,6 +22,19 @@ stand in a column east of centre and near the north edge, each a mirrored
 low SRAM and a high SRAM with the bit-sliced RD, SUM, FWD1 and FWD2
 registers in the channel between them; the pair-result pins are on the west
 edge, the packet pins on the east edge.
+
+**Release 1.4: speed grade 1g25.** Release 1.4 adds `fre_1g25`, release 1.3's
+function with the core clock at 1.25 GHz (0.8 ns), pin for pin with release
+1.3, as a new layout of the same RTL (`doc/grade_1g25.rst`,
+`runs/r12_grade_1g25.rst`). The abstract is byte for byte release 1.3's, and
+so are the M8 and M9 supply straps. Synthesis maps to LVT and SLVT, the clock
+gates and the tree are LVT, a buffer at each clock root holds the insertion
+delay near release 1.3's, and a leakage recovery stage takes 78% of the cells
+back to RVT on the routed design. Run r12's layout ended in `SIGNOFF PASS
+fre_1g25: 29 passed` with setup +15.2 ps at SS and hold +3.7 ps at FF, and
+the project's own checks passed. Release 1.3 stays as released: `make
+final` and `make ECO=eco1 final` still rebuild releases 1.2 and 1.3 byte for
+byte, and `make signoff` signs off all three configurations.
 
 **Signed off, release 1.3.** Release 1.3 is release 1.2 with ECO 1, two
 changes at the register port built into release 1.2's routed layout:
@@ -67,30 +82,33 @@ repository holds no tags, so releases are named by their commits.
 
 ## Targets and results
 
-Release 1.3's figures are from run r8 and release 1.2's from run r7. SRAM
-figures rest on the register file's typical-only view and are estimates.
+The grade's figures are from run r12 and release 1.3's from run r8 (release
+1.2's are in run r7's record). The grade's targets are release 1.3's with
+the core clock at 1.25 GHz, and the port delays outside the block stay in
+absolute time. SRAM figures rest on the register file's typical-only view
+and are estimates.
 
-| Target | Specification | Release 1.3 (r8) | Release 1.2 (r7) |
+| Target | Specification | Grade 1g25, release 1.4 (r12) | Release 1.3 (r8) |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +20.0 ps at SS, +139.3 at TT, +205.4 at FF | +19.2, +140.5, +205.2 ps |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV (grade: 1.25 GHz) | setup +15.2 ps at SS, +112.4 at TT, +159.3 at FF, at 0.8 ns | +20.0, +139.3, +205.4 ps at 0.889 ns |
 | Configuration clock | 250 MHz, asynchronous | met (the setup slack above is the worst of both clocks) | met |
-| Scan shift | 100 MHz, 16 chains | shift setup +7,382 ps at SS; all 16 chains shift in simulation (chain 2 771 flops, chain 15 301) | +7,399 ps; all chains shift |
-| Hold at SS and FF | 8 ps uncertainty | +3.4 ps at FF, +15.0 ps at SS | +3.4 ps at FF, +15.0 ps at SS |
-| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | sdc, constrained and clocks checks pass; port skew 11.1 ps | pass; port skew 11.1 ps |
-| Register port | CTRL.enable resets to 0; STATUS bit 2 shows the applied enable (ECO 1) | directed checks in the patched `csr`, `cfg_reset` and `core_reset` runs pass | CTRL.enable resets to 1; no bit 2 |
-| Sustained throughput | at least 1.6 pairs per cycle | 1.809 at QUEUE_DEPTH 16 (workload run) | 1.809 |
-| Full-box flush | 128 cycles plus latency | 128 flits on consecutive cycles, the first 15 to 16 cycles after the closing pair (bench `fullflush`) | same |
-| Commit bound | at most 8 cycles, uncontended | committed at E7; the RTL assertions hold in every run | same |
-| Utilization | 56% in a rectangle of about 3:2 | 55.8% routed; die 117.504 x 172.8 um (20,304.7 um2), core 113.184 x 168.48 um (1.49 to 1) | 55.7%, same outline |
-| SLVT share | at most 32% of cells | 3.3% of the final netlist | 3.3% |
-| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.40% (9.8 mV) on the workload, 83.4 mW | 1.40% (9.8 mV), 83.6 mW |
+| Scan shift | 100 MHz, 16 chains | shift setup +7,420 ps at SS; all 16 chains shift in simulation (chain 2 771 flops, chain 15 301) | +7,382 ps; all chains shift |
+| Hold at SS and FF | 8 ps uncertainty | +3.7 ps at FF, +9.7 ps at SS | +3.4 ps at FF, +15.0 ps at SS |
+| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port (outside the block, in absolute time) | sdc, constrained and clocks checks pass; port skew 12.5 ps | pass; port skew 11.1 ps |
+| Register port | CTRL.enable resets to 0; STATUS bit 2 shows the applied enable (ECO 1) | the patched bench's directed runs pass at 0.8 ns | directed checks pass |
+| Sustained throughput | at least 1.6 pairs per cycle | 1.809 (workload run at 0.8 ns) | 1.809 |
+| Full-box flush | 128 cycles plus latency | bench `fullflush` passes at 0.8 ns | 128 flits on consecutive cycles, the first 15 to 16 cycles after the closing pair |
+| Commit bound | at most 8 cycles, uncontended | the RTL assertions hold in every run | committed at E7 |
+| Utilization | 56% in a rectangle of about 3:2 | 55.7% routed; release 1.3's die 117.504 x 172.8 um (20,304.7 um2) | 55.8% |
+| SLVT share | at most 32% of cells | 0.6% of the final netlist (78.4% RVT, 21.0% LVT) | 3.3% (91.0% RVT, 5.7% LVT) |
+| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.52% (10.6 mV) on the workload, 91.3 mW | 1.40% (9.8 mV), 83.4 mW |
 | Sliced registers | at their scripted sites in the routed database | 1,536 of 1,536 | 1,536 of 1,536 |
 | DRC, LVS, routing | clean | no DRC marker beyond a stock block's, LVS passes, 0 router violations | same |
-| Equivalence, crossings | proved; every crossing listed | final netlist equal to the resynthesized one and to the patched RTL; crossings pass with the new synchronizer listed | final netlist equal to the synthesized one and to the RTL; 260 crossings in 3 schemes |
-| Frozen layout | ECO 1 keeps pins, pin order, outline, clock tree and placement | `frozen` passes: 79 cells added, 8 removed (listed), 0 moved or resized, 155 nets routed again; 3 new clock sinks (listed) | ECO stage: 47 hold buffers inserted, 2 resized, 98 nets routed again |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28 of 30 and 20 of 20 | 100% and 100%; 27 of 30 and 20 of 20 |
-| Cells | at most 100,000; about 50,000 placed estimated | 41,637 resynthesized, 46,032 placed, at `QUEUE_DEPTH` 16, the top of the accepted range | 41,474 and 45,961 |
-| Hand-off | views that a top can place four times | LEF byte for byte release 1.2's; trial placement of two R0 and two MY copies routes all 2,216 pins with no violation; stand-alone constraints match the block's port slacks within 1 ps | trial and constraints check passed |
+| Equivalence, crossings | proved; every crossing listed | final netlist equal to the synthesized one and to the patched RTL; 261 crossings pass | same |
+| Frozen layout | the grade keeps release 1.3's pins, pin order and outline | `frozen` passes; M8 and M9 supply wires equal release 1.3's (own check) | ECO 1 on release 1.2: 79 cells added, 8 removed, 155 nets routed again |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28 of 30 and 20 of 20 | same |
+| Cells | at most 100,000; about 50,000 placed estimated | 41,820 synthesized, 47,183 placed, 8,260.4 um2 | 41,637 and 46,032, 8,268.8 um2 |
+| Hand-off | views that a top can place four times | LEF byte for byte release 1.3's; trial placement of four copies routes all 2,216 pins with no violation; stand-alone constraints match the block's port slacks within 1 ps | LEF byte for byte release 1.2's; trial and constraints check passed |
 
 The runs are listed in `runs/runs.rst`, with a record of each one that decided
 something; `runs/signoff.csv` holds the main figures for sign-off's record
@@ -128,10 +146,20 @@ checks as for the release. `make signoff` signs off release 1.2 (`fre`) and
 then ECO 1 (`fre_eco1`), each with its own checks, and fails if either
 fails.
 
+The speed grade is built by `make GRADE=1g25 TARGET` in `build/fre_1g25/`,
+from the sources with ECO 1's patches, synthesis at 0.8 ns, and the same
+stages with the grade's settings (`flow/grade_1g25.tcl`, `grade/1g25.mk`) and
+one more stage, `make GRADE=1g25 leakage`, between the ECO stage and the
+finish. Its floorplan needs release 1.3's final DEF for the pins, which make
+builds first. `make signoff` signs off `fre`, `fre_eco1` and then
+`fre_1g25`, each with its own checks, and fails if any fails; CI runs the
+grade's lock and design checks.
+
 The project needs the installed `signoff` command, which is its sign-off:
-only SIGNOFF PASS from `signoff run signoff/fre.toml` (release 1.2) and
+only SIGNOFF PASS from `signoff run signoff/fre.toml` (release 1.2),
 `signoff run signoff/fre_eco1.toml` (release 1.3, after `make ECO=eco1
-final handoff`) signs the design off.
+final handoff`) and `signoff run signoff/fre_1g25.toml` (the grade, after
+`make GRADE=1g25 final handoff`) signs the design off.
 The synthesis, layout, simulation and equivalence tools, their versions and
 which step each runs are in `tools/README.rst`; nothing outside `tools/` names
 them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
@@ -140,17 +168,40 @@ them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.2) |
 | `eco/` | ECO 1's patches of the RTL, specification and testbench, and its make include |
+| `grade/` | the make include of the 1.25 GHz speed grade |
 | `models/` | the two-port model of `fakeregfile_128x64` with the LEF's pins |
 | `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for modes `func` and `shift`, and the admission budget read by synthesis and placement |
 | `flow/` | layout stages and their settings |
 | `scripts/` | the project's own checks and build scripts |
-| `signoff/` | sign-off configurations of release 1.2 and ECO 1, and the specification's locked limits |
-| `doc/` | specification (`interface.rst`, release 1.2; ECO 1 patches it), plan (`plan.rst`), ECO 1's plan (`eco1.rst`), review table (`design_review.rst`), integration notes (`integration.rst`), release notes (`release_notes.rst`) |
+| `signoff/` | sign-off configurations of release 1.2, ECO 1 and the speed grade, and the specification's locked limits |
+| `doc/` | specification (`interface.rst`, release 1.2; ECO 1 patches it), plan (`plan.rst`), ECO 1's plan (`eco1.rst`), the grade's plan (`grade_1g25.rst`), review table (`design_review.rst`), integration notes (`integration.rst`), release notes (`release_notes.rst`) |
 | `runs/` | run table and records |
 | `tools/` | everything that names a tool |
 
 ## What is open
+
+- The speed grade's mean clock insertion delay is 265.0 ps at SS and
+  157.5 ps at FF for `clk` (release 1.3: 281.3 and 151.3 ps). The buffer at
+  the clock root cannot match both corners with an LVT tree, so a node that
+  keeps its tree gives the grade's inputs 16.3 ps less setup at SS and 6.2 ps
+  less hold at FF than release 1.3's (integration notes).
+- The grade's port skew is 12.5 ps at SS (release 1.3: 11.1 ps, limit
+  30 ps), at a register on an output path (`u_input1.entry_valid[0]`). The
+  input-port registers' spread fell from 17.9 to 10.5 ps at SS.
+- The grade has 704 hold buffers against release 1.3's 482, 256 of them on
+  scan paths (77), since its flops and tree are faster at FF.
+- The grade's standard cells leak 0.2775 mW at SS against release 1.3's
+  0.2365 mW (0.0290 against 0.0295 mW at TT). Its block drop, 10.6 mV,
+  leaves the node's grid 8.3 mV of the 3% at 0.63 V, against 9.1 mV.
+- The grade's leakage recovery reads the constraints after the parasitics,
+  as sign-off does, and the ECO stage before them; the port budgets'
+  reference register then differs, and ten input-port registers read 3.5 to
+  4.3 ps of hold at FF in the recovery stage, under the ECO stage's 4.5 ps
+  margin. The stage leaves them as they are; sign-off reads +3.7 ps.
+- The grade's bench is release 1.3's patched bench, run with the core clock
+  at 0.8 ns as its design.json states; its `short_reset` run passes at that
+  period too.
 
 - ECO 1 leaves three weaknesses of the register port's handshake, which the
   specification now states (design review R28 to R30). A read of STATUS bit
