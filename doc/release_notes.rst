@@ -8,8 +8,12 @@ Release 1.4 adds the speed grade ``fre_1g25``: release 1.3's function with
 the core clock at 1.25 GHz (0.8 ns), pin for pin with release 1.3, as a new
 layout of the same RTL (the plan of the grade). Release 1.3 stays as
 released: ``make final`` still rebuilds release 1.2 and ``make ECO=eco1
-final`` release 1.3, byte for byte, and both still sign off. Run r12 is the grade's layout; its sign-off
-ended in SIGNOFF PASS with setup +15.2 ps at SS and hold +3.7 ps at FF.
+final`` release 1.3, byte for byte, and both still sign off. Release 1.4 is commit 5c0d4c2, and run r12 is
+its layout. ``make signoff`` in a fresh clone of it ended in SIGNOFF PASS
+for ``fre``, ``fre_eco1`` and ``fre_1g25`` with the locked limits and the
+record compared (the grade: setup +15.2 ps at SS, hold +3.7 ps at FF at
+0.8 ns), and ``signoff run --release`` then passed (``SIGNOFF PASS fre_1g25: 30 passed``, 28 minutes) on
+``fre_1g25``.
 
 It adds:
 

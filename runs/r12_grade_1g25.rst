@@ -22,6 +22,34 @@ failing::
   supply: FAIL (bad case, one M9 strap moved)
 
 
+Release run
+-----------
+
+Release 1.4 is commit 5c0d4c2. In a fresh clone of it, with an empty build
+folder and the locked files beside it, ``make signoff SIGNOFF_JOBS=8
+THREADS=8`` built release 1.2, then ECO 1, then the grade, from synthesis to
+GDS and hand-off, and signed off each with its own checks::
+
+  SIGNOFF PASS fre: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  exit 0 after 6247 s
+
+with lock, frozen, goals and record compared for all three. The grade's
+final DEF there is byte for byte the one of this record (MD5 ``e8cf7719``).
+``signoff run signoff/fre_1g25.toml --release`` then passed (``SIGNOFF PASS fre_1g25: 30 passed``, 28 minutes), and a
+run of its own with ``--record`` wrote the same 14 figures as the committed ``runs/signoff.csv`` (``SIGNOFF PASS fre_1g25: 29 passed``, record not compared in that run).
+
+Fresh clones of the earlier releases rebuilt their final DEFs byte for byte:
+87aa74e (``make ECO=eco1 final``) release 1.2's ``1ff9c9a7`` and release
+1.3's ``e5036449``, 25cd53e release 1.1's ``380152f1`` and f6057eb release
+1.0's ``8b65ca7e``. At the grade's commits, releases 1.2's and 1.3's hand-off
+LEF, Liberty, constraints, netlist and parasitics are byte for byte those of
+release 1.3's release run; their GDS differ only in the time stamps of the
+structures. ``.ci/run`` on a clean clone of 5c0d4c2 with an empty ``HOME``
+passed in 1,158 s, with the grade's lock and design checks.
+
+
 Layout
 ------
 
@@ -53,19 +81,19 @@ routed again, 0 router violations; setup +21.6 ps at SS, hold +7.3 (SS) and
 Worst path of each class on the final database with the ECO stage's
 extraction (``make GRADE=1g25 classes``)::
 
-  accumulate             12.2   u_bank2.select_reg[3] -> u_bank2.sum_reg[55]
+  accumulate             14.2   u_bank2.select_reg[1] -> u_bank2.sum_reg[63]
   sram_read             482.8
   steering               10.8   u_admission.g_steer[0].force_reg[91] -> u_bank2.u_queue.g_entry[7].entry_reg[19]
-  compactor_pull         29.2
+  compactor_pull         56.1
   pkt_ready              25.9   pkt_ready -> u_compactor.g_store[1].u_store_gate.u_icg/ENA
-  pair_inputs            11.2   pr0_valid -> u_input0.entry_in_range_i[1]
+  pair_inputs            11.1   pr0_valid -> u_input0.entry_in_range_i[1]
   port_outputs           77.6
-  admission              19.7
-  all                    10.8   u_tracker.flush_start -> u_compactor.scan_multi_reg[0]
+  admission              29.4
+  all                    10.4   u_tracker.flush_start -> u_compactor.scan_multi_reg[0]
 
 No hold buffer sits on the ``pkt_ready`` or pair-input paths above. The
 leakage recovery took every class down toward its 10 ps margin, which is
-why the accumulate loop reads +12.2 ps here against +28.4 ps at the ECO
+why the accumulate loop reads +14.2 ps here against +28.4 ps at the ECO
 stage of r10. Sign-off's worst setup path is +15.2 ps at SS.
 
 

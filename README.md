@@ -34,7 +34,13 @@ back to RVT on the routed design. Run r12's layout ended in `SIGNOFF PASS
 fre_1g25: 29 passed` with setup +15.2 ps at SS and hold +3.7 ps at FF, and
 the project's own checks passed. Release 1.3 stays as released: `make
 final` and `make ECO=eco1 final` still rebuild releases 1.2 and 1.3 byte for
-byte, and `make signoff` signs off all three configurations.
+byte, and `make signoff` signs off all three configurations. Release 1.4 is
+commit 5c0d4c2. Its release run, `make signoff` in a fresh clone with an
+empty build folder and the locked limits beside it, ended in `SIGNOFF PASS`
+for `fre`, `fre_eco1` and `fre_1g25` (30 passed each, with lock, frozen,
+goals and record compared; not applicable: antenna, rebuilt, levels,
+faults) in 104 minutes, and `signoff run --release` then passed (`SIGNOFF PASS fre_1g25: 30 passed`, 28 minutes) on
+`fre_1g25`.
 
 **Signed off, release 1.3.** Release 1.3 is release 1.2 with ECO 1, two
 changes at the register port built into release 1.2's routed layout:
@@ -75,9 +81,10 @@ passed (excerpts in `runs/r7_eco_stage.rst`). What each release holds is in
 `doc/integration.rst`.
 
 Release 1.1 is commit 25cd53e and release 1.0 is commit f6057eb. A clone of
-any release still rebuilds it: its final DEF from `make final` is byte for
-byte that of its release run (all three checked in run r8, where `make
-final` at release 1.3's commit also rebuilds release 1.2's). The
+any release still rebuilds it: its final DEF from `make final` (`make
+ECO=eco1 final` for release 1.3) is byte for byte that of its release run
+(releases 1.3, 1.2, 1.1 and 1.0 checked again in run r12, in fresh clones
+of 87aa74e, 25cd53e and f6057eb). The
 repository holds no tags, so releases are named by their commits.
 
 ## Targets and results
