@@ -161,10 +161,6 @@ the twelve runs that sign-off allows:
   keeps the ports closed, and a write of CTRL.enable = 1 early after the
   reset opens them within the bounds.
 
-The specification bounds no write of CTRL made during a core reset, since
-the push that follows it waits for the push in flight, so the bench leaves
-those cases open and no run makes such a write.
-
 Each check was seen to fail on a copy of the RTL broken its way (enable
 resetting to 1, bit 2 tied to 0, taken from CTRL or delayed by 34 cycles, a
 write that starts no push, ready taken straight from the register, and
@@ -226,3 +222,45 @@ inverter for each synchronizer stage, and the three flops. The removed gates
 are six of ``csr_rdata_reg[2]``'s old cone and two of ``enable_reg``'s. Five
 registers changed pins: the two changed registers' D, and the SI of the
 three chain flops that now follow a new flop.
+
+
+What stays open
+---------------
+
+- **Handshake weaknesses.** ECO 1 leaves three weaknesses of the register
+  port's handshake, which the specification now states (design review R28
+  to R30). A read of STATUS bit 2 = 0 proves the ports closed only 36
+  ``cfg_clk`` cycles or more after the write of 0 and with the core out of
+  reset, since a push that started in a core reset carries the enable of
+  that moment. After a configuration reset alone during traffic, a pair
+  already taken can open a box that samples the reset values (DEST_ID 0)
+  and later flushes to node 0, unless the host cleared CTRL.enable before
+  the reset or resets the core before enabling again. Pairs in the ports'
+  buffers can open a box after bit 2 reads 0, and no STATUS bit shows them.
+  Fixing them would change the handshake or the admission, beyond the
+  request.
+- **Search for changed registers.** The 7,096 registers whose next state
+  depends on more than 16 inputs are compared by random values alone
+  (Registers and cones, above), so the search can only find the registers
+  to patch. Sign-off's ``equiv`` and ``rtl`` checks prove the patched
+  layout, so a missed register would fail there, not pass. The copied
+  cones repeat some logic that the layout already has, the address decode
+  and four SLVT inverters of the core reset's tree (design review R35).
+- **Reference points of the bench.** The patched testbench derives the
+  specification's internal reference points (the edge at which the core
+  takes its reset values, the end of its reset) from the reset
+  synchronizer's stated two or three edges, since neither can be seen at
+  the pins. It arranges the configuration-reset run so that no box opens in
+  the window that design review R29 describes.
+- **Writes during a core reset.** The specification bounds no write of CTRL
+  made during a core reset, since the push that follows it waits for the
+  push in flight, so the bench leaves those cases untested and no run makes
+  such a write.
+- **Clock leaves.** Four leaf clock nets were routed again, two with new
+  flops and two that gave way, and the mean ``cfg_clk`` insertion delay
+  moved by 0.8 ps at SS. The clock nets above the leaves kept their wires.
+- **Surviving mutants.** Two of the 30 mutants in ECO 1's draw survive,
+  both clocked on the falling edge, as in the release's draw (the release
+  notes, section What stays open). The configuration side's copy of the
+  core reset status stuck at 1, the third survivor of release 1.2's draw,
+  is not in ECO 1's draw and still passes every run when planted by hand.

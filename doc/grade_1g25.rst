@@ -287,9 +287,8 @@ insertion chain (``clk`` 270.3 and 161.2 ps at SS and FF after the tree,
 swapped a whole pass at once and kept too little. Run r12 is the layout of
 the release, with the stage's 10 ps setup margin and its slew check
 (``runs/r12_grade_1g25.rst``): sign-off setup +15.2 ps at SS, hold +3.7 ps
-at FF, 78.4% RVT, 21.0% LVT and 0.6% SLVT, standard-cell leakage 0.2775 mW
-at SS (release 1.3: 0.2365 mW), power 91.3 mW and static drop 10.6 mV
-(1.69% of 0.63 V).
+at FF, 78.4% RVT, 21.0% LVT and 0.6% SLVT, power 91.3 mW and static drop
+10.6 mV (1.69% of 0.63 V). What it leaves open is given below.
 
 
 Sign-off
@@ -307,3 +306,42 @@ grade the slack comparison reads the leakage recovery stage's endpoint
 slacks, since that stage times the design last, and a script compares the
 M8 and M9 supply wires of the final DEF with release 1.3's, which no
 ``[frozen]`` key covers (its bad case moves one M9 strap).
+
+
+What stays open
+---------------
+
+Run r12's layout against release 1.3's (run r8):
+
+- **Insertion delay.** The mean ``clk`` insertion delay is 265.0 ps at SS
+  and 157.5 ps at FF, against release 1.3's 281.3 and 151.3 ps. The buffer
+  at the clock root cannot match both corners with an LVT tree, so a node
+  that keeps its tree gives the grade's inputs 16.3 ps less setup at SS and
+  6.2 ps less hold at FF than release 1.3's. The integration notes,
+  section Speed grade 1g25 (release 1.4), give the figures of both clocks.
+- **Port skew.** Sign-off's port skew is 12.5 ps at SS (release 1.3:
+  11.1 ps, limit 30 ps), at a register on an output path
+  (``u_input1.entry_valid[0]``). The input-port registers' spread fell from
+  17.9 to 10.5 ps at SS.
+- **Hold buffers.** The grade has 704 hold buffers against release 1.3's
+  482, 256 of them on scan paths (release 1.3: 77), since its flops and
+  tree are faster at FF.
+- **Leakage and drop.** The standard cells leak 0.2775 mW at SS against
+  release 1.3's 0.2365 mW (0.0290 against 0.0295 mW at TT). The block's
+  drop, 10.6 mV, leaves the node's grid 8.3 mV of the 3% at 0.63 V,
+  against 9.1 mV.
+- **Hold in the leakage recovery.** The recovery stage reads the
+  constraints after the parasitics, as sign-off does, and the ECO stage
+  reads them before. The port budgets' reference register then differs,
+  and ten input-port registers read 3.5 to 4.3 ps of hold at FF in the
+  recovery stage, under the ECO stage's 4.5 ps margin. The stage leaves
+  them as they are, and sign-off reads +3.7 ps.
+- **Bench at 0.8 ns.** The grade's bench is release 1.3's patched bench,
+  run with the core clock at 0.8 ns as its ``design.json`` states, and its
+  ``short_reset`` run passes at that period. Because 0.8 ns divides the
+  4 ns ``cfg_clk`` period, the core clock's edges meet only five phases of
+  ``cfg_clk``, 0.8 ns apart, where the run aims at nine (0.7 to 3.9 ns
+  after a ``cfg_clk`` edge in run r12's sign-off). The run's phase check
+  allows a gap of two ninths of the ``cfg_clk`` period (0.89 ns), so it
+  passes. The release notes, section What stays open, give the sweep at
+  other periods.

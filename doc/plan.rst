@@ -362,7 +362,10 @@ that the outline was meant to hold:
   register clocks of release 1.2 set out to close.
 
 No step was taken, and the die stays 117.504 x 172.8 um (20,304.7 um2). The
-project's goal in the sign-off configuration holds it there.
+project's goal in the sign-off configuration holds it there. The routed
+design therefore stays under the 56% target. It fills 55.7% of the core in
+release 1.2 (run r7), 55.8% with ECO 1's cells in release 1.3 (run r8) and
+55.7% in the speed grade (run r12).
 
 
 RTL freeze
@@ -489,6 +492,12 @@ spread over all 435 port registers of ``clk`` therefore fell only at FF,
 from 10.6 to 9.8 ps, and rose at SS from 14.1 to 17.9 ps. Sign-off's port
 skew went from 9.6 to 11.1 ps.
 
+The ECO stage of release 1.2 put a hold buffer on ``pkt_ready`` at the port,
+and the same net reaches the enables of the output FIFO's clock gates. Their
+setup slack at SS fell from +54.2 to +24.4 ps at the stage's extraction, and
+at sign-off they are the worst setup paths, at +19.2 ps against release
+1.1's +29.5 ps (run r7).
+
 Timing exceptions, each with its reason:
 
 - ``rst_n`` and ``cfg_rst_n`` reach only the first flop of their synchronizer,
@@ -576,7 +585,9 @@ cells (run p5).
 
 The routed design has 47,682 placed cells, taps and fill aside (run r6),
 against 55,090 in release 1.0 (run r4). They break down as below, counted by
-instance name and cell in the final netlist with ``make measure``.
+instance name and cell in the final netlist with ``make measure``. These
+groups, and the hold-buffer classes of the same measurement, rest on the
+instance names that the repairs give their cells.
 
 .. list-table::
    :header-rows: 1
@@ -820,8 +831,10 @@ extraction rules and reads the parasitics at SS and FF, under the functional
 constraints with sign-off's uncertainties and derates. It counts the misses:
 hold endpoints under its hold margin at either corner, setup endpoints under
 its setup margin at SS, and slew and capacitance violations, with the case
-on ``scan_en`` lifted so that its tree counts too. When there are none, it
-passes the routed database on unchanged, byte for byte, and says so.
+on ``scan_en`` lifted so that its tree counts too. It counts no hold miss of
+mode ``shift``, whose worst paths mode ``func`` times too. When there are
+no misses, it passes the routed database on unchanged, byte for byte, and
+says so.
 
 Otherwise it runs rounds of repair, routing and extraction:
 
@@ -837,8 +850,9 @@ Otherwise it runs rounds of repair, routing and extraction:
   of its cells was added, resized or moved, and only those nets are routed
   again, globally and then in detail. If the router stops on a pin that it
   cannot reach, the nets that it names lose their wires too and the route
-  runs again, up to three times. That has not happened yet. The stage stops
-  unless detailed routing ends with no violation.
+  runs again, up to three times. That has not happened yet, so this
+  recovery has not run. The stage stops unless detailed routing ends with
+  no violation.
 - The design is extracted again and the misses are counted again. After the
   second round the stage stops with an error if anything is still under a
   margin.
@@ -875,10 +889,11 @@ sign-off.
 
 No SS hold endpoint came under 15 ps. The hold margin is the larger
 difference, 3.03 ps, plus its rise between the two layouts, 1.50 ps, which
-gives 4.5 ps. ``make signoff`` compares the two on every layout and fails
-when the largest hold difference under 15 ps exceeds the margin. The setup
-margin is 6.1 ps, above the largest setup difference, which lies at the
-enables of the output FIFO's clock gates behind the ``pkt_ready`` input.
+gives 4.5 ps. The margin rests on these two layouts alone, so ``make signoff``
+compares the stage's slack with sign-off's on every layout and fails when the
+largest hold difference under 15 ps exceeds the margin. The setup margin is
+6.1 ps, above the largest setup difference, which lies at the enables of the
+output FIFO's clock gates behind the ``pkt_ready`` input.
 
 Sign-off's ``frozen`` check holds the stage to what an ECO may change. Its
 start is the routed database before the stage, and it keeps the logic

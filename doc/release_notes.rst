@@ -1,19 +1,34 @@
 Kniphofia-FRE release notes
 ===========================
 
+The repository holds no tags, so every release is named by its commit. A
+clone of a release still rebuilds it, and its final DEF from ``make final``
+(``make ECO=eco1 final`` for release 1.3) is byte for byte that of its
+release run. Run r12 checked this again for releases 1.3 and 1.2 in a fresh
+clone of 87aa74e, and for releases 1.1 and 1.0 in fresh clones of 25cd53e
+and f6057eb.
+
 Release 1.4
 -----------
 
 Release 1.4 adds the speed grade ``fre_1g25``: release 1.3's function with
 the core clock at 1.25 GHz (0.8 ns), pin for pin with release 1.3, as a new
-layout of the same RTL (the plan of the grade). Release 1.3 stays as
-released: ``make final`` still rebuilds release 1.2 and ``make ECO=eco1
-final`` release 1.3, byte for byte, and both still sign off. Release 1.4 is commit 5c0d4c2, and run r12 is
-its layout. ``make signoff`` in a fresh clone of it ended in SIGNOFF PASS
-for ``fre``, ``fre_eco1`` and ``fre_1g25`` with the locked limits and the
-record compared (the grade: setup +15.2 ps at SS, hold +3.7 ps at FF at
-0.8 ns), and ``signoff run --release`` then passed (``SIGNOFF PASS fre_1g25: 30 passed``, 28 minutes) on
-``fre_1g25``.
+layout of the same RTL (the plan of the grade). The abstract is byte for
+byte release 1.3's, and so are the M8 and M9 supply straps. Release 1.3
+stays as released: ``make final`` still rebuilds release 1.2 and
+``make ECO=eco1 final`` release 1.3, byte for byte, and ``make signoff``
+signs off all three configurations.
+
+Release 1.4 is commit 5c0d4c2, and run r12 is its layout. Its sign-off on the
+main build ended in ``SIGNOFF PASS fre_1g25: 29 passed``, with setup +15.2 ps
+at SS and hold +3.7 ps at FF at 0.8 ns, and the project's own checks passed.
+That run wrote the record, and the release run compared it. The release run,
+``make signoff`` in a fresh clone with an empty build folder and the locked
+limits beside it, ended in SIGNOFF PASS for ``fre``, ``fre_eco1`` and
+``fre_1g25`` in 104 minutes, with 30 checks passed for each and lock, frozen,
+goals and record compared. Antenna, rebuilt, levels and faults were not
+applicable. ``signoff run --release`` then passed on ``fre_1g25`` (``SIGNOFF
+PASS fre_1g25: 30 passed``, 28 minutes).
 
 It adds:
 
@@ -24,11 +39,14 @@ It adds:
 - one set of constraints for both speed grades, with the core period and
   the admission budget from the environment and the released values as
   defaults;
-- LVT as the base flavour, the clock gates in LVT, a buffer at each clock
-  root that holds the insertion delay near release 1.3's, and a leakage
-  recovery stage that swaps cells with slack back to RVT on the routed
-  design;
+- synthesis to LVT and SLVT, the clock gates and the tree in LVT, a buffer
+  at each clock root that holds the insertion delay near release 1.3's, and
+  a leakage recovery stage that swaps cells with slack back to RVT on the
+  routed design (78% of the cells in run r12);
 - the hand-off views of the grade, whose LEF is byte for byte release 1.3's.
+
+What stays open of the grade is given in the plan of the grade, section
+What stays open.
 
 Release 1.3
 -----------
@@ -39,12 +57,17 @@ pins and their order, the abstract (``fre.lef``, byte for byte), the
 placement of every cell of release 1.2, the clock trees' buffers and root
 wires, the macros, slices and supply straps are unchanged. The committed
 sources of release 1.2 are unchanged too, and the change is a set of
-patches in ``eco/`` that the build applies to a copy. ``make final`` still
+patches in ``eco/`` that the build applies to a copy, with a sign-off
+configuration of its own, ``signoff/fre_eco1.toml``. ``make final`` still
 rebuilds release 1.2, and ``make ECO=eco1 final`` builds release 1.3 on it.
-Release 1.3 is commit 87aa74e. Run r8 rebuilt it in a fresh clone with
-``make signoff``, which ended in SIGNOFF PASS for ``fre`` and ``fre_eco1``
-with the locked limits and the record compared, and ``signoff run
---release`` then passed on both.
+
+Release 1.3 is commit 87aa74e. Run r8's release run, ``make signoff`` in a
+fresh clone with an empty build folder and the locked limits beside it,
+built and signed off release 1.2 and then ECO 1. It ended in
+``SIGNOFF PASS fre: 30 passed`` and ``SIGNOFF PASS fre_eco1: 30 passed``,
+with lock, frozen, goals and record compared for both. Antenna, rebuilt,
+levels and faults were not applicable. ``signoff run --release`` then
+passed on both.
 
 It changes:
 
@@ -63,7 +86,7 @@ It changes:
 
 The bench, model and specification changes are patches too, and the
 directed runs for the change are in the patched testbench. What stays open
-is listed in the README.
+of ECO 1 is given in the plan of ECO 1, section What stays open.
 
 Release 1.2
 -----------
@@ -71,10 +94,14 @@ Release 1.2
 Release 1.2 is the same function as release 1.1, on the same outline,
 closed on extracted parasitics. The RTL, ``QUEUE_DEPTH`` (16), the ports,
 the pin sides, the timing targets and the testbench are unchanged. Release
-1.2 is commit bd98e17, named by its commit as the releases before it are.
-Run r7 rebuilt it in a fresh clone with ``make signoff``, which ended in
-SIGNOFF PASS with the locked limits and the record compared, and
-``signoff run --release`` then passed on the same build.
+1.2 is commit bd98e17. Run r7's release run, ``make signoff`` in a fresh
+clone with an empty build folder and the locked limits beside it, rebuilt
+the design from synthesis to GDS and ended in
+``SIGNOFF PASS fre: 30 passed``, with lock, frozen and record compared.
+Antenna, rebuilt, levels and faults were not applicable. ``signoff run
+--release`` then passed on the same build with nothing open. The project's
+own checks, the slack comparison, the trial placement of the abstract and
+the layout measurements passed (excerpts in run r7's record).
 
 It changes:
 
@@ -96,18 +123,18 @@ It changes:
   against 0.63 V
 
 The hand-off set is written from the ECO stage's database, and the trial
-placement is made as before. What stays open is listed in the README.
+placement is made as before. What stays open is given under What stays
+open, below, and in the plan.
 
 Release 1.1
 -----------
 
 Release 1.1 is the same function as release 1.0 on a smaller block. The
 RTL, ``QUEUE_DEPTH`` (16), the ports, the timing targets and the
-testbench are unchanged. Release 1.1 is commit 25cd53e. Like 1.0, it is
-named by its commit, since the repository holds no tag for it either. Run
-r6 rebuilt it in a fresh clone with ``make signoff``, which ended in
-SIGNOFF PASS with the locked limits and the record compared, and
-``signoff run --release`` then passed on the same build.
+testbench are unchanged. Release 1.1 is commit 25cd53e. Run r6 rebuilt it
+in a fresh clone with ``make signoff``, which ended in SIGNOFF PASS with the
+locked limits and the record compared, and ``signoff run --release`` then
+passed on the same build.
 
 It changes:
 
@@ -124,17 +151,16 @@ It changes:
   share (1.40%, leaving 1.60% to the node's grid)
 
 The hand-off set and the trial placement are made as in release 1.0. What
-stays open is listed in the README.
+stays open is given under What stays open, below.
 
 Release 1.0
 -----------
 
-Release 1.0 is the hard macro ``fre`` built from commit f6057eb. The
-repository holds no tag for it, so the release is named by that commit, from
-which ``make signoff`` still builds it. Run r5 rebuilt it in a fresh clone
-from synthesis to GDS with ``make signoff`` and ended in SIGNOFF PASS with
-the locked limits compared.
-``signoff run --release`` then passed on the same build with nothing open.
+Release 1.0 is the hard macro ``fre`` built from commit f6057eb, from which
+``make signoff`` still builds it. Run r5 rebuilt it in a fresh clone from
+synthesis to GDS with ``make signoff`` and ended in SIGNOFF PASS with the
+locked limits compared. ``signoff run --release`` then passed on the same
+build with nothing open.
 
 The release holds:
 
@@ -153,11 +179,50 @@ The release holds:
 - a trial placement of four copies, two of them mirrored, that reads only
   the kit and the hand-off views and routes every pin (``make trial``)
 
-What stays open is listed in the README. In short, three mutants of the draw
-survive with no test that catches them, no top has yet been timed with the
-hand-off views, and the hand-off views rest on one extraction and on the
-register file's typical-only view.
+Three mutants of the draw survive with no test that catches them, no top
+has yet been timed with the hand-off views, and the hand-off views rest on
+one extraction and on the register file's typical-only view (What stays
+open, below).
 
 The next work is area recovery, prepared by the measurements of run r4. Most
 hold buffers exist for the 15 ps hold margin of the repair, and the east band
 of the floorplan is at about half the density of the west band.
+
+
+What stays open
+---------------
+
+These points hold for every release. The plan of ECO 1 and the plan of the
+grade each give what stays open of their own part, and the plan gives the
+open points of the layout flow with the step they belong to.
+
+- **Surviving mutants.** Three of the 30 mutants in the release's draw
+  survive (runs r3, r5, r6, r7 and r8), and none has a test that catches
+  it. Two are clocked on the falling edge: bank 2's queue entry 8, which is
+  never read within half a cycle of its load, and bank 2's low SRAM write,
+  whose word is never read in the same cycle (run r3's record). The third
+  is the configuration side's copy of the core reset status stuck at 1.
+  The specification now bounds when the pair ports reopen after a core
+  reset (design review R16), and the bench checks that bound, but the ports
+  reopen at the same time with this mutant, because the push on STATUS
+  bit 0 always comes first. Only a register write made a few ``cfg_clk``
+  cycles after a core reset reaches the core sooner with it, and the
+  specification sets no lower bound there.
+- **Reset phase sweep.** The ``short_reset`` run sweeps the reset's phase
+  against ``cfg_clk`` in steps of the core period, so it needs a core
+  period that does not divide 4 ns. At 1.0 and 2.0 ns its own phase check
+  fails. It passes at the specified 0.88889 ns. The plan of the grade,
+  section What stays open, gives the run at 0.8 ns.
+- **Short configuration reset.** The testbench's ``cfg_reset`` run, as
+  locked, holds ``cfg_rst_n`` low for three ``cfg_clk`` cycles in its
+  second reset, one under the specification's minimum of four. The run
+  passes, but it does not keep to the minimum.
+- **Hand-off timing models.** They use one extraction for both corners,
+  since the platform's extraction rules hold a single RC model, and the
+  register file's view is typical only.
+- **Top level.** The trial placement places, powers and routes the abstract
+  in R0 and MY, but no top has been timed with the hand-off views, and the
+  trial's own M8 and M9 grid was checked for connection and by the router,
+  not by a rule deck.
+- **DRC sample.** Sign-off's DRC deck runs on its own sample of windows, 44
+  of the die's 216 in run r7.

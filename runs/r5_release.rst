@@ -141,7 +141,7 @@ packet edges (516 nets), a channel of 8.424 um routed clean in 3 s, one of
 6.264 um passed after repairing 279 early violations in 74 s, and one of
 5.4 um failed global routing. The integration notes ask for 10 um.
 
-The three surviving mutants are r3's. Their reasons are in the README.
+The three surviving mutants are r3's. Their reasons are in the release notes, section What stays open.
 
 Not checked by this run: the DRC deck ran on 47 of the die's 234 windows,
 the sign-off command's own sample. No top was timed with the hand-off views,
