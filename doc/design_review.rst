@@ -37,11 +37,21 @@ run r7. Each was fixed in the plan, the flow or both, and run r7 covers it.
 R28 to R40 come from a reading of the plan of ECO 1, the changed
 specification and the first patched layout against the requirements and the
 plan alone, before the patch was signed off. Where a case was not fixed in
-the RTL, the specification now states the behaviour and the README lists it.
+the RTL, the specification now states the behaviour and the plan of ECO 1 lists it
+(section What stays open).
 
 R41 to R50 come from a reading of the plan of the 1.25 GHz speed grade and
 its locked limits against the requirements alone, before its first full
 layout (run r10 had reached global route).
+
+R51 to R61 come from a reading of the spare-cell plan of release 1.5 against
+its requirements, before the first insertion run. The reading worked four
+cases through the plan on release 1.3's layout and netlist: a new STATUS bit
+from a core-domain status register, an inverted condition in the tile
+tracker, a fix in the compactor near the east edge and a hold repair at FF
+that needs delay. It also recomputed the group's area, the counts, the grid
+and the distance bound from the LEF sizes and release 1.3's DEF, and found
+them right.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +370,7 @@ layout (run r10 had reached global route).
        that a push started in a core reset loads older values, and limits
        the row of a core reset with the enable at 0 to a write made 32
        cycles before the reset. The handshake is unchanged, since the
-       request changes nothing else in the function. Listed in the README.
+       request changes nothing else in the function. Listed in the plan of ECO 1, section What stays open.
      - ``+test=csr`` and ``+test=core_reset`` of the patched testbench
    * - R29
      - After a configuration reset alone during traffic, a pair taken
@@ -373,7 +383,7 @@ layout (run r10 had reached global route).
        reset the core before writing CTRL.enable = 1 after one that came
        without that. Holding such a pair in admission would change the
        admission cone and the function beyond the request, so it is not
-       done. Listed in the README.
+       done. Listed in the plan of ECO 1, section What stays open.
      - ``+test=cfg_reset`` of the patched testbench (pairs taken before the
        close are summed and flushed)
    * - R30
@@ -382,7 +392,7 @@ layout (run r10 had reached global route).
        registers written after that may miss its next round.
      - major
      - The specification states it under Register port. No STATUS bit
-       shows those pairs. Listed in the README.
+       shows those pairs. Listed in the plan of ECO 1, section What stays open.
      - reasoning on the RTL; no test
    * - R31
      - The plan's configuration reset alone left traffic undisturbed. With
@@ -563,6 +573,114 @@ layout (run r10 had reached global route).
      - minor
      - Wording fixed; release 1.3's leakage is the baseline.
      - none needed
+   * - R51
+     - Case 1, a new STATUS bit 3. The plan took the change's cones from
+       resynthesis as ECO 1 did; ECO 1's STATUS bit 2 copied 76 cells, 31 of
+       them inverters and many of kinds that no group holds (AO332, AO32,
+       AND3), so the same change would not fit the spares.
+     - major
+     - A metal-only change is written as a delta on release 1.5's netlist
+       that reuses its nets (the STATUS read decode exists as one net);
+       resynthesis is only the reference for ``equiv``. The plan works bit 3
+       through: eight spares from two or three groups, an inverter per flop
+       stage for the QN polarity.
+     - the spare-cell plan, section A metal-only change; no metal-only
+       change was built in this release
+   * - R52
+     - The ECO stage's worst FF hold on release 1.3 is 4.72 ps against its
+       4.5 ps margin. A coupling change of 0.23 ps would make it add hold
+       buffers, against the goal and the plan, and the stage had no mode that
+       only times, which a metal-only change needs.
+     - major
+     - The stage has a time-only mode (``FRE_ECO_TIME_ONLY``), used by the
+       spares' build: it writes the endpoint lists, fails on a negative slack
+       or an electrical violation and changes nothing.
+     - run r13: the stage found nothing under its margins and passed the
+       database on; sign-off's ``goals`` (``cells_added`` 627)
+   * - R53
+     - The plan let the router move up to 87 nets of release 1.3, against
+       the requirement that every other wire be kept; ECO 1's rates give 32
+       to 143 moved nets for 33 tie nets of 37 pins.
+     - major
+     - Every net of release 1.3 is held as a special net while the tie nets
+       are routed. A spare that the router cannot then reach, or whose own
+       M2 touches a held wire, is moved to another free site and routed
+       anew. ``nets_rerouted`` is at most 33.
+     - run r13: 78 spares moved in 8 attempts, 0 violations, sign-off's
+       ``nets_rerouted`` 33
+   * - R54
+     - Case 3, a fix in the compactor near the east edge. The store
+       clock-gate enables from ``pkt_ready`` have 20.0 to 32.8 ps at SS and
+       are built of SLVT cells, while the fastest spare was an LVT NAND2 of
+       15 to 23 ps, so no spare could serve them.
+     - major
+     - Each group holds an SLVT ``NAND2x2`` and ``NOR2x1``. The plan states
+       the setup floor (about 25 ps at SS) under which no spare fits, which
+       in release 1.3 is one endpoint, ``g_store[3]``'s enable at 20.0 ps.
+     - the spare-cell plan, section Contents of a group; ``make measure``
+       counts the SLVT spares
+   * - R55
+     - The measurement's bad case removed an interior group, but removing
+       any of 23 groups leaves every cell within 32 um, so the bad case
+       would pass; the plan's "42 um or more" was wrong.
+     - major
+     - The bad case removes the corner group ``g0_0`` (about 52 um), and the
+       sentence gives the computed figures.
+     - ``make SPARES=1 measure`` of run r13: the bad case fails at 50.3 to
+       53.5 um and on the count by kind
+   * - R56
+     - Spare flops with the clock tied may be reported unclocked, by
+       ``check_setup`` and by sign-off's checks, which had never judged such
+       a register on this design.
+     - minor
+     - Tried on the first layout. Sign-off's ``constrained`` and ``clocks``
+       pass; ``frozen`` counts the 66 flops as clock-tree changes, so
+       ``clock_tree`` lists ``spare_*_flop_*`` under ``except``. The
+       stand-alone constraints check takes an unclocked pin held by a tie
+       cell as tied, and a new bad case (``cfg_clk`` stopped) must fail.
+     - run r13's sign-off and the hand-off constraints check with its bad
+       cases
+   * - R57
+     - The 3.8 um allowance for legalization is exceeded at the channel
+       groups ``g2_1`` and ``g2_2``, whose targets fall in filled slice rows.
+     - minor
+     - The bound is judged by measurement, per kind, on the layout.
+     - ``make SPARES=1 measure``: largest distance 30.05 um (run r13)
+   * - R58
+     - Case 4, a hold repair at FF. The plan stated no capacity: two
+       ``BUFx2`` of 14 to 25 ps each serve about one endpoint, and a bus of
+       16 bits needs 16 to 28 buffers.
+     - minor
+     - The plan states the capacity of a group and that a multi-bit hold
+       repair is not a metal-only change.
+     - none needed
+   * - R59
+     - The plan said that M1 stays and that the supply is on M8 and M9
+       alone; every pin contact adds an M1 enclosure, the supply also uses
+       M1, M2 and M5 to M7, and nothing checked the layers.
+     - minor
+     - Stated exactly; a later change keeps ``layers`` M8, V8, M9 (and V7)
+       in its ``[frozen]`` table besides ``base_layers``.
+     - the first metal-only change's ``frozen`` check (not built here)
+   * - R60
+     - A later change's frozen table left out ``clock_tree``, a spare first
+       synchronizer stage could not be told by name, and dead gates would
+       carry no spare name.
+     - minor
+     - ``clock_tree`` kept with used spare flops excepted; first stages from
+       the crossings list; dead gates named in the change's report.
+     - the first metal-only change (not built here)
+   * - R61
+     - One 37-pin tie net per group is routed again whenever a spare of the
+       group is used; the layout's ties are LVT, not RVT; spares were not
+       marked ``dont_touch``; the bank pattern took the queue entries' gates;
+       the leakage sentence was wrong.
+     - minor
+     - The tie net is counted in a later change's goal; the ties are LVT;
+       later sessions set ``dont_touch`` on ``spare_*``; the bank pattern
+       names the seven pipeline gates; leakage taken from Liberty and the
+       measurement.
+     - insertion report and ``make measure`` of run r13
 
 The following were checked and found sound: the negation of -2^23 with a
 negate bit and carry-in, the three-cycle forwarding depth, first-touch zero, a
