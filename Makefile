@@ -49,6 +49,15 @@ ifneq ($(GRADE),)
 include grade/$(GRADE).mk
 endif
 
+# SPARE CELLS
+# Release 1.5 places groups of spare cells into release 1.3's routed layout in a folder of its own: make SPARES=1
+# TARGET. Its make include names the release that it starts from, which is built first by a make of its own.
+SPARES :=
+SPARES_BASE_BUILD :=
+ifneq ($(SPARES),)
+include spares/spares.mk
+endif
+
 # KIT
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -104,6 +113,8 @@ flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\(
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP)_synth.v
+# Spare cells change no function, so their build reads the synthesized netlist of the release that they go into.
+SIGNOFF_SYNTH := $(if $(SPARES),$(SPARES_BASE_BUILD)/synth/$(TOP)_synth.v,$(SYNTH_NETLIST))
 
 synth: $(SYNTH_NETLIST)
 
@@ -289,11 +300,42 @@ $(PATCH_DB) $(PATCH_CHAINS) &: $(PATCH_DIR)/inputs.sha256
 	@grep -E "^(cells|nets|router)" $(PATCH_DIR)/reports/patch_changes.rpt
 endif
 
+# SPARE INSERTION
+# The groups of spare cells go into free sites of the base release's final database, their inputs tied and the tie
+# nets routed with every other cell and wire kept; the finish fills again.
+SPARES_DIR := $(BUILD)/spares
+SPARES_DB := $(SPARES_DIR)/$(TOP)_spares.odb
+SPARES_INPUTS := $(call flow_sources,flow/spares.tcl)
+SPARES_BASE_FINAL_DB := $(SPARES_BASE_BUILD)/final/$(TOP)_final.odb
+SPARES_BASE_FINAL_DEF := $(SPARES_BASE_BUILD)/final/$(TOP).def
+SPARES_BASE_CHAINS := $(SPARES_BASE_BUILD)/patch/scan_chains.txt
+
+.PHONY: spares spares-base
+
+ifneq ($(SPARES),)
+spares-base:
+	@$(MAKE) --no-print-directory SPARES= ECO=$(SPARES_BASE) final
+
+$(SPARES_BASE_FINAL_DEF) $(SIGNOFF_SYNTH): spares-base ;
+
+spares: $(SPARES_DB)
+
+$(SPARES_DIR)/inputs.sha256: spares-base FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(SPARES_BASE_FINAL_DB) $(SPARES_INPUTS) --text '$(LAYOUT_VERSION)'
+
+$(SPARES_DB): $(SPARES_DIR)/inputs.sha256
+	@echo "spare cells"
+	@$(call logged,$(SPARES_DIR)/spares.log, \
+	    FRE_THREADS=$(THREADS) FRE_INPUT=$(SPARES_BASE_FINAL_DB) FRE_OUTPUT=$(SPARES_DIR) $(LAYOUT) flow/spares.tcl)
+	@grep -E "^(cells added|nets routed|router)" $(SPARES_DIR)/reports/spare_changes.rpt
+endif
+
 # TIMING ECO
 # Timing repair on the routed design with extracted parasitics; when nothing misses, it passes the routed
 # database on unchanged. In an ECO's build it repairs the patched database. A copy keeps its input's date, so the
 # results are touched to stay newer than the stamp.
-ECO_INPUT := $(if $(ECO),$(PATCH_DB),$(ROUTE_DB))
+ECO_INPUT := $(if $(SPARES),$(SPARES_DB),$(if $(ECO),$(PATCH_DB),$(ROUTE_DB)))
 ECO_DIR := $(BUILD)/eco
 ECO_DB := $(ECO_DIR)/$(TOP)_eco.odb
 ECO_SPEF := $(ECO_DIR)/$(TOP)_eco.spef
@@ -301,13 +343,16 @@ ECO_INPUTS := $(call flow_sources,flow/eco.tcl)
 
 eco: $(ECO_DB)
 
+# A build of spares may not repair, so its stage only times the layout.
+ECO_ENV := $(if $(SPARES),FRE_ECO_TIME_ONLY=1)
+
 $(ECO_DIR)/inputs.sha256: $(ECO_INPUT) FORCE
-	@$(STAMP) $@ $(ECO_INPUT) $(SDC_FUNC) $(ECO_INPUTS) $(LAYOUT_HOOKS) --text '$(LAYOUT_VERSION)'
+	@$(STAMP) $@ $(ECO_INPUT) $(SDC_FUNC) $(ECO_INPUTS) $(LAYOUT_HOOKS) --text '$(LAYOUT_VERSION)$(if $(ECO_ENV), | $(ECO_ENV))'
 
 $(ECO_DB) $(ECO_SPEF) &: $(ECO_DIR)/inputs.sha256
 	@echo "ECO"
 	@$(call logged,$(ECO_DIR)/eco.log, \
-	    $(ROUTE_ENV) FRE_INPUT=$(ECO_INPUT) FRE_OUTPUT=$(ECO_DIR) $(LAYOUT) flow/eco.tcl)
+	    $(ROUTE_ENV) $(ECO_ENV) FRE_INPUT=$(ECO_INPUT) FRE_OUTPUT=$(ECO_DIR) $(LAYOUT) flow/eco.tcl)
 	@$(call sdc_matched,$(ECO_DIR)/eco.log)
 	@grep -E "^(misses|left|ECO):" $(ECO_DIR)/reports/eco_changes.rpt
 	@touch $(ECO_DB) $(ECO_SPEF)
@@ -379,7 +424,8 @@ HANDOFF_ENV = FRE_INPUT=$(FINAL_DB) FRE_OUTPUT=$(HANDOFF_DIR) FRE_SDC=$(SDC_FUNC
 HANDOFF_CORNERS := ss ff
 HANDOFF_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).sdc)
 HANDOFF_SDC_CHECKED := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/run/sdc_$(corner).checked)
-HANDOFF_SDC_CASES := tests/cases/handoff_sdc_late_5ps.awk tests/cases/handoff_sdc_no_packet_output_max.sed
+HANDOFF_SDC_CASES := tests/cases/handoff_sdc_late_5ps.awk tests/cases/handoff_sdc_no_packet_output_max.sed \
+    tests/cases/handoff_sdc_cfg_clk_stopped.sed
 
 handoff: $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) $(HANDOFF_SDC_CHECKED)
 
@@ -433,7 +479,7 @@ $(HANDOFF_DIR)/run/sdc_%.checked: $(HANDOFF_DIR)/$(TOP)_%.sdc flow/handoff_sdc_c
 # Four copies of the abstract on a trial floor, two of them mirrored, with a top grid on their supply pins and
 # every signal pin routed to a top pin. It reads the kit and copies of the hand-off views alone. The bad case
 # moves one copy off the tracks and another off the supply strap period, and the trial must fail on it.
-TRIAL_DIR := $(if $(ECO)$(GRADE),$(BUILD)/trial,build/trial)
+TRIAL_DIR := $(if $(ECO)$(GRADE)$(SPARES),$(BUILD)/trial,build/trial)
 TRIAL_VIEWS := $(addprefix $(TRIAL_DIR)/views/,$(notdir $(HANDOFF_LEF) $(HANDOFF_SLOW_LIB) $(HANDOFF_FAST_LIB)))
 TRIAL_ENV = FRE_TRIAL_VIEWS=$(TRIAL_DIR)/views FRE_THREADS=$(THREADS)
 TRIAL_CASE := tests/cases/trial_off_grid.tcl
@@ -500,15 +546,15 @@ check: $(PLACE_DEF) $(SLICES_DB)
 # Scan shift through every chain at 100 MHz and the four-state reset run, on the RTL and on a netlist with scan,
 # each followed by its bad case, which must fail. OWN_NETLIST is the placed netlist in CI, with the chains of
 # placement, and the final one at sign-off, with the chains as the clock tree stage reordered them.
-OWN_DIR := $(if $(ECO)$(GRADE),$(BUILD)/own_checks,build/own_checks)
-OWN_NETLIST := $(if $(ECO),$(FINAL_NETLIST),$(PLACE_NETLIST))
-SCAN_CHAINS := $(if $(ECO),$(PATCH_CHAINS),$(PLACE_CHAINS))
+OWN_DIR := $(if $(ECO)$(GRADE)$(SPARES),$(BUILD)/own_checks,build/own_checks)
+OWN_NETLIST := $(if $(ECO)$(SPARES),$(FINAL_NETLIST),$(PLACE_NETLIST))
+SCAN_CHAINS := $(if $(SPARES),$(SPARES_BASE_CHAINS),$(if $(ECO),$(PATCH_CHAINS),$(PLACE_CHAINS)))
 CONES_CASE := tests/cases/eco_cones_read_bit.patch
-FINAL_CHAINS := $(if $(ECO),$(PATCH_CHAINS),$(CTS_DIR)/scan_chains.txt)
+FINAL_CHAINS := $(if $(SPARES),$(SPARES_BASE_CHAINS),$(if $(ECO),$(PATCH_CHAINS),$(CTS_DIR)/scan_chains.txt))
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator '$(SIM_FOUR_STATE)' --chains $(SCAN_CHAINS)
 RESET_X = python3 scripts/reset_x.py --simulator '$(SIM_FOUR_STATE)' --design $(DESIGN_JSON)
 
-own: $(OWN_NETLIST) $(if $(ECO),,$(PLACE_DB)) $(if $(ECO_SOURCE),$(DESIGN_JSON))
+own: $(OWN_NETLIST) $(if $(ECO)$(SPARES),,$(PLACE_DB)) $(if $(ECO_SOURCE),$(DESIGN_JSON))
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_shift
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_swapped_si --case tests/cases/scan_swapped_si.txt
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_chain_short --case tests/cases/scan_chain_short.txt
@@ -538,14 +584,32 @@ lock: $(if $(ECO_SOURCE),$(DESIGN_JSON))
 ci: bench place equiv early check own
 	@for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco THREADS=8 bench || exit 1; done
 	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade lock || exit 1; done
-	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check, own gate-level checks, the ECOs' bench checks and the grades' lock and design checks passed"
+	@$(MAKE) --no-print-directory SPARES=1 lock spares-bench
+	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check, own gate-level checks, the ECOs' bench checks, the grades' and the spares' lock and design checks passed"
+
+# Release 1.5 reads the sources of the release that its spares go into, so its testbench checks run only where its
+# copy of the sources differs from that release's.
+.PHONY: spares-bench
+spares-bench: $(if $(SPARES),$(DESIGN_JSON))
+	@$(MAKE) --no-print-directory SPARES= ECO=$(SPARES_BASE) $(SPARES_BASE_BUILD)/src/design.json
+	@if diff -r -q -x design.json $(ECO_SOURCE) $(SPARES_BASE_BUILD)/src && \
+	    diff <(sed 's|$(BUILD)/|BUILD/|g' $(DESIGN_JSON)) <(sed 's|$(SPARES_BASE_BUILD)/|BUILD/|g' $(SPARES_BASE_BUILD)/src/design.json); then \
+	    echo "sources of $(notdir $(BUILD)) equal those of $(notdir $(SPARES_BASE_BUILD)): its testbench checks are theirs"; \
+	else \
+	    echo "sources of $(notdir $(BUILD)) differ from those of $(notdir $(SPARES_BASE_BUILD)): testbench checks"; \
+	    $(MAKE) --no-print-directory SPARES=$(SPARES) THREADS=8 bench; \
+	fi
 
 # Hold buffers by path class, polarity inverters and cell area by floorplan band, measured on the final layout.
 # The target has no prerequisites because it must never rebuild the layout it measures; a missing input fails it.
 # The bad case is the final DEF without its SRAMs, and the measurement must fail on it.
 MEASURE_DIR := $(BUILD)/measure
 MEASURE = python3 scripts/measure_layout.py $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
-    --timing $(MEASURE_DIR) --netlist $(FINAL_NETLIST) --netlist $(SYNTH_NETLIST)
+    --timing $(MEASURE_DIR) --netlist $(FINAL_NETLIST) --netlist $(SIGNOFF_SYNTH) \
+    $(if $(SPARES),--spare-settings flow/spare_settings.tcl)
+# With spares, a second bad case removes the group of the south-west grid square, whose cells then lie about
+# 52 um from the nearest spare.
+SPARES_CASE_GROUP := g0_0
 
 .PHONY: measure
 
@@ -560,6 +624,13 @@ measure:
 	@if $(MEASURE) --def $(MEASURE_DIR)/no_srams.def --out $(MEASURE_DIR)/no_srams.txt \
 	    > $(MEASURE_DIR)/no_srams.log 2>&1; then echo "the measurement passed a bad case"; exit 1; fi; \
 	    rm -f $(MEASURE_DIR)/no_srams.def; grep "FAIL" $(MEASURE_DIR)/no_srams.log
+ifneq ($(SPARES),)
+	@echo "measurement on a bad case (spare group $(SPARES_CASE_GROUP) removed), which must fail:"
+	@grep -v -E "^ *- spare_$(SPARES_CASE_GROUP)_" $(FINAL_DEF) > $(MEASURE_DIR)/no_group.def
+	@if $(MEASURE) --def $(MEASURE_DIR)/no_group.def --out $(MEASURE_DIR)/no_group.txt \
+	    > $(MEASURE_DIR)/no_group.log 2>&1; then echo "the measurement passed a bad case"; exit 1; fi; \
+	    rm -f $(MEASURE_DIR)/no_group.def; grep "FAIL" $(MEASURE_DIR)/no_group.log
+endif
 
 # Worst setup path of each path class at SS, on the final database with the ECO stage's extraction.
 CLASSES_DIR := $(BUILD)/classes
@@ -599,7 +670,7 @@ endif
 # case moves one M9 strap.
 SUPPLY_COMPARE = python3 scripts/compare_supply.py --reference $(FROZEN_START) --layer M8 --layer M9
 SUPPLY_CASE := tests/cases/supply_m9_strap_moved.sed
-ifneq ($(GRADE),)
+ifneq ($(GRADE)$(SPARES),)
 SUPPLY_CHECK = $(SUPPLY_COMPARE) --layout $(FINAL_DEF) || status=1; \
     echo "supply comparison on a bad case ($(notdir $(SUPPLY_CASE))), which must fail:"; \
     sed -f $(SUPPLY_CASE) $(FINAL_DEF) > $(MEASURE_DIR)/supply_case.def; \
@@ -609,23 +680,24 @@ SUPPLY_CHECK = $(SUPPLY_COMPARE) --layout $(FINAL_DEF) || status=1; \
 endif
 
 # The release is signed off first, then each ECO and each speed grade on its own build.
-FROZEN_START := $(if $(ECO),$(RELEASE_FINAL_DEF),$(if $(GRADE),$(GRADE_RELEASE_DEF),$(ROUTE_DEF)))
-SLICES_LIST := $(if $(ECO),$(RELEASE_BUILD),$(BUILD))/slices/slices.txt
+FROZEN_START := $(if $(SPARES),$(SPARES_BASE_FINAL_DEF),$(if $(ECO),$(RELEASE_FINAL_DEF),$(if $(GRADE),$(GRADE_RELEASE_DEF),$(ROUTE_DEF))))
+SLICES_LIST := $(if $(ECO)$(SPARES),$(RELEASE_BUILD),$(BUILD))/slices/slices.txt
 
 .PHONY: signoff-design
 
-ifeq ($(ECO)$(GRADE),)
+ifeq ($(ECO)$(GRADE)$(SPARES),)
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-design || status=1; \
 	for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-design || status=1; done; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-design || status=1; done; \
+	$(MAKE) --no-print-directory SPARES=1 signoff-design || status=1; \
 	exit $$status
 else
 signoff: signoff-design
 endif
 
-signoff-design: $(SYNTH_NETLIST) $(FROZEN_START) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) \
+signoff-design: $(SIGNOFF_SYNTH) $(FROZEN_START) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) \
     $(HANDOFF_SDC_CHECKED)
 	@status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(SIGNOFF_NAME).log || status=1; \
@@ -657,6 +729,7 @@ figures: $(FINAL_DEF) trial
 	cp $(TRIAL_DIR)/trial.png doc/figures/$(SIGNOFF_NAME)_trial.png
 
 clean:
-	rm -rf $(BUILD) $(foreach eco,$(ECOS),build/$(TOP)_$(eco)) build/signoff
+	rm -rf $(BUILD) $(foreach eco,$(ECOS),build/$(TOP)_$(eco)) $(foreach grade,$(GRADES),build/$(TOP)_$(grade)) \
+	    build/$(TOP)_spare build/signoff
 
 FORCE:

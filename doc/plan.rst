@@ -834,7 +834,10 @@ its setup margin at SS, and slew and capacitance violations, with the case
 on ``scan_en`` lifted so that its tree counts too. It counts no hold miss of
 mode ``shift``, whose worst paths mode ``func`` times too. When there are
 no misses, it passes the routed database on unchanged, byte for byte, and
-says so.
+says so. A build that may not change a cell (the spares of release 1.5, a
+later metal-only change) runs it in a time-only mode, which writes the
+same endpoint lists, fails on a negative slack or a slew or capacitance
+violation, and otherwise passes the database on unchanged.
 
 Otherwise it runs rounds of repair, routing and extraction:
 

@@ -226,6 +226,27 @@ if {[no_misses $misses]} {
     exit 0
 }
 
+# A build that may add or resize no cell, such as a metal-only change, only
+# times the layout: it fails on a negative slack or a slew or capacitance
+# violation, and leaves the misses of the repair margins to sign-off.
+if {[info exists ::env(FRE_ECO_TIME_ONLY)] && $::env(FRE_ECO_TIME_ONLY)} {
+    set negative 0
+    foreach corner $corners {
+        incr negative [llength [get_timing_paths_endpoints min $corner 0.0]]
+        incr negative [llength [get_timing_paths_endpoints max $corner 0.0]]
+    }
+    log_change "ECO: time only: $negative endpoints with negative slack"
+    if {$negative > 0 || [dict get $misses slew] > 0 || [dict get $misses capacitance] > 0} {
+        error "the layout misses timing and this build may not repair it, see $change_report"
+    }
+    write_endpoint_slacks eco
+    log_change "ECO: time only; the routed database is passed on unchanged"
+    file copy -force $input_db $output_db
+    file rename -force $output_dir/fre_route_extracted.spef $output_spef
+    puts "ECO: unchanged"
+    exit 0
+}
+
 # The sliced registers keep their cells and sites.
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM"} {

@@ -76,8 +76,23 @@ set channel [open $output_dir/run/${top_module}_check_setup_$corner.txt]
 set expected [setup_findings [read $channel]]
 close $channel
 set found [setup_findings $setup_text]
+
+# A clock pin that a tie cell holds (a spare flop's) has no clock by design.
+proc tied_clock_pin {finding} {
+    if {![regexp {^unclocked register/latch pin: (\S+)$} $finding -> name]} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]] -filter "direction==output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set tied [lmap finding $found {if {![tied_clock_pin $finding]} continue; set finding}]
+set found [lmap finding $found {if {$finding in $tied} continue; set finding}]
 set added [lmap finding $found {if {$finding in $expected} continue; set finding}]
-set detail "[llength $found] findings, [llength $added] not found with the source constraints"
+set detail "[llength $found] findings, [llength $added] not found with the source constraints, [llength $tied] clock pins tied"
 if {[llength $found]} {
     append detail ": [lrange $found 0 4]"
 }

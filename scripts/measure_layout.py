@@ -217,6 +217,83 @@ def floorplan(args, sizes, sites, out):
     return cell_area_total
 
 
+# SPARE CELLS
+
+def read_spare_settings(path):
+    text = open(path).read()
+
+    def block(name):
+        match = re.search(r"^set " + name + r" \{(.*?)^\}", text, re.M | re.S)
+        require(match, f"{path}: no {name} block")
+        return match.group(1).split()
+
+    def value(name):
+        match = re.search(r"^set " + name + r" (\S+)", text, re.M)
+        require(match, f"{path}: no {name}")
+        return match.group(1)
+
+    words = block("spare_group")
+    require(len(words) % 3 == 0, f"{path}: spare_group is not kind, cell, count")
+    group = [(words[i], words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)]
+    return group, int(value("spare_groups_planned")), value("spare_prefix"), float(value("spare_distance_bound"))
+
+
+def spares(args, sizes, out):
+    import numpy
+    group, expected_groups, prefix, bound = read_spare_settings(args.spare_settings)
+    units, _, components = read_def(args.def_file)
+    name_pattern = re.compile(re.escape(prefix) + r"(.+)_([a-z0-9]+)_([0-9]+)$")
+
+    kinds = {kind: (cell, count) for kind, cell, count in group}
+    found = defaultdict(list)
+    groups = set()
+    others = []
+    for name, master, x, y, orient in components:
+        if master == SRAM_MASTER or FILL.match(master) or TAP.match(master):
+            continue
+        width, height = sizes[master]
+        centre = (x / units + width / 2, y / units + height / 2)
+        match = name_pattern.match(name)
+        if name.startswith(prefix):
+            require(match and match.group(2) in kinds, f"spare {name} has no kind of the group")
+            require(master == kinds[match.group(2)][0], f"spare {name} is a {master}, not a {kinds[match.group(2)][0]}")
+            found[match.group(2)].append(centre)
+            groups.add(match.group(1))
+        else:
+            others.append(centre)
+    require(others, f"{args.def_file}: no standard cells")
+    out.append(f"layout: {args.def_file}, {len(groups)} groups found, {expected_groups} planned")
+
+    points = numpy.array(others)
+    total_cells = 0
+    total_area = 0.0
+    faults = []
+    out.append("kind      cell                   count  planned  area (um2)  largest distance to a standard cell (um)")
+    for kind, cell, count in group:
+        planned = count * expected_groups
+        area = len(found[kind]) * sizes[cell][0] * sizes[cell][1]
+        total_cells += len(found[kind])
+        total_area += area
+        distance = float("inf")
+        if found[kind]:
+            spare_points = numpy.array(found[kind])
+            nearest = numpy.full(len(points), numpy.inf)
+            for spare in spare_points:
+                nearest = numpy.minimum(nearest, numpy.abs(points - spare).sum(axis=1))
+            distance = float(nearest.max())
+        out.append(f"{kind:9s} {cell:22s} {len(found[kind]):5d}  {planned:7d}  {area:10.2f}  {distance:8.2f}")
+        if len(found[kind]) != planned:
+            faults.append(f"{kind}: {len(found[kind])} spares, {planned} planned")
+        if distance > bound:
+            faults.append(f"{kind}: a standard cell lies {distance:.2f} um from the nearest spare, over {bound:.1f} um")
+    out.append(f"spares: {total_cells} cells, {total_area:.2f} um2; Manhattan distances between cell centres, "
+               f"bound {bound:.1f} um")
+    if len(groups) != expected_groups:
+        faults.append(f"{len(groups)} groups, {expected_groups} planned")
+    require(not faults, "; ".join(faults))
+    return total_area
+
+
 # HOLD BUFFERS
 
 def read_tsv(path):
@@ -515,6 +592,7 @@ def main():
     parser.add_argument("--timing", required=True, help="folder of the layout tool's measurements")
     parser.add_argument("--netlist", action="append", default=[], help="netlists for the polarity count")
     parser.add_argument("--scan-enable", default="scan_en", help="port whose repair buffers are counted apart")
+    parser.add_argument("--spare-settings", help="settings of the spare groups, whose placement is then measured")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -554,7 +632,14 @@ def main():
         out.append("")
         out.append("FLOORPLAN OCCUPANCY")
         out.append(f"layout: {args.def_file}")
-        floorplan(args, sizes, sites, out)
+        cell_area = floorplan(args, sizes, sites, out)
+
+        if args.spare_settings:
+            out.append("")
+            out.append("SPARE CELLS")
+            spare_area = spares(args, sizes, out)
+            out.append(f"standard-cell area with the spares {cell_area:.1f} um2, of which spares {spare_area:.2f} um2 "
+                       f"({100 * spare_area / (cell_area - spare_area):.2f}% of the rest)")
     except (MeasureError, OSError, KeyError, ValueError) as error:
         print("\n".join(out))
         print(f"measure: FAIL: {error}", file=sys.stderr)
