@@ -679,6 +679,16 @@ SUPPLY_CHECK = $(SUPPLY_COMPARE) --layout $(FINAL_DEF) || status=1; \
     rm -f $(MEASURE_DIR)/supply_case.def; grep "FAIL" $(MEASURE_DIR)/supply_case.log || status=1;
 endif
 
+# Spare flops, whose clocks are tied, stay out of the chains; the bad case drives one group's tie net from a port.
+SPARES_CHAIN_CASE := tests/cases/check_floorplan_spare_clock_from_port.sed
+ifneq ($(SPARES),)
+SPARES_CHAIN_CHECK = echo "floorplan and scan check on a bad case ($(notdir $(SPARES_CHAIN_CASE))), which must fail:"; \
+    sed -f $(SPARES_CHAIN_CASE) $(FINAL_DEF) > $(MEASURE_DIR)/chain_case.def; \
+    if tclsh scripts/check_floorplan.tcl flow/settings.tcl $(MEASURE_DIR)/chain_case.def $(SLICES_LIST) \
+        > $(MEASURE_DIR)/chain_case.log 2>&1; then echo "the floorplan and scan check passed a bad case"; status=1; fi; \
+    rm -f $(MEASURE_DIR)/chain_case.def; grep "FAIL scan_chains" $(MEASURE_DIR)/chain_case.log || status=1;
+endif
+
 # The release is signed off first, then each ECO and each speed grade on its own build.
 FROZEN_START := $(if $(SPARES),$(SPARES_BASE_FINAL_DEF),$(if $(ECO),$(RELEASE_FINAL_DEF),$(if $(GRADE),$(GRADE_RELEASE_DEF),$(ROUTE_DEF))))
 SLICES_LIST := $(if $(ECO)$(SPARES),$(RELEASE_BUILD),$(BUILD))/slices/slices.txt
@@ -712,6 +722,7 @@ signoff-design: $(SIGNOFF_SYNTH) $(FROZEN_START) $(FINAL_DEF) $(FINAL_GDS) $(HAN
 	$(MAKE) --no-print-directory classes || status=1; \
 	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FINAL_DEF) $(SLICES_LIST) || status=1; \
 	$(SUPPLY_CHECK) \
+	$(SPARES_CHAIN_CHECK) \
 	$(CELL_REPORT) --max-slvt-pct $(SLVT_MAX_PCT) $(FINAL_NETLIST) > /dev/null || status=1; \
 	exit $$status
 
@@ -722,11 +733,15 @@ picture: $(PLACE_DEF)
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
 # The pictures in doc/figures are generated here from the final design, at 0.25 um a pixel, and by the
-# trial placement.
+# trial placement; with spares, a map of the spares among the cells too.
 figures: $(FINAL_DEF) trial
 	QT_QPA_PLATFORM=offscreen FRE_INPUT=$(FINAL_DEF) FRE_IMAGE=doc/figures/$(SIGNOFF_NAME)_final.png FRE_IMAGE_RESOLUTION=0.25 FRE_IMAGE_WIRES=1 \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/figures.log 2>&1
 	cp $(TRIAL_DIR)/trial.png doc/figures/$(SIGNOFF_NAME)_trial.png
+ifneq ($(SPARES),)
+	$(PYTHON_EXE) scripts/spare_map.py --def $(FINAL_DEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	    --output doc/figures/$(SIGNOFF_NAME)_map.png
+endif
 
 clean:
 	rm -rf $(BUILD) $(foreach eco,$(ECOS),build/$(TOP)_$(eco)) $(foreach grade,$(GRADES),build/$(TOP)_$(grade)) \

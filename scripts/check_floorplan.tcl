@@ -605,9 +605,32 @@ for {set chain 0} {$chain < $chain_target} {incr chain} {
         lappend chain_misses "chain $chain: ends on synchronizer first stage $last"
     }
 }
+# A spare flop's clock pin is held by a tie cell, so it shifts nothing and
+# stays out of the chains.
+proc tied {component pin} {
+    global pin_nets net_pins components
+    if {![dict exists $pin_nets $component $pin]} {
+        return 0
+    }
+    foreach item [dict get $net_pins [dict get $pin_nets $component $pin]] {
+        lassign $item owner owner_pin
+        if {$owner ne "PIN" && [pin_direction $owner $owner_pin] eq "OUTPUT"
+            && [regexp {^TIE} [dict get $components $owner master]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set unchained 0
+set tied_flops 0
 foreach name $flops {
-    if {![dict exists $chained $name] && [lsearch -exact $reset_stages $name] < 0} {
+    if {[tied $name CLK]} {
+        incr tied_flops
+        if {[dict exists $chained $name]} {
+            lappend chain_misses "$name: clock tied, but in chain [dict get $chained $name]"
+        }
+    } elseif {![dict exists $chained $name] && [lsearch -exact $reset_stages $name] < 0} {
         incr unchained
     }
 }
@@ -618,7 +641,7 @@ foreach name $reset_stages {
     }
 }
 result scan_chains [expr {[llength $chain_misses] == 0 && $unchained == 0 && $scanned_resets == 0 && [llength $reset_stages] == [llength $reset_ports]}] \
-    "[dict size $chained] of [llength $flops] flops in $chain_target chains (0-14 $core_clock_port, $cfg_chain $cfg_clock_port), [llength $reset_stages] reset first stages left out, $unchained others unchained; misses: [lrange $chain_misses 0 3]"
+    "[dict size $chained] of [llength $flops] flops in $chain_target chains (0-14 $core_clock_port, $cfg_chain $cfg_clock_port), [llength $reset_stages] reset first stages and $tied_flops flops with a tied clock left out, $unchained others unchained; misses: [lrange $chain_misses 0 3]"
 result scan_settings [expr {$scan_chain_count == $chain_target && $scan_cfg_chain == $cfg_chain}] \
     "the flow builds $scan_chain_count chains, $scan_cfg_chain on $cfg_clock_port"
 
