@@ -10,6 +10,53 @@ layout (run r7) with ECO 1 built into it. Its outline, pins and supply straps
 are those of release 1.1.
 
 
+Spare cells (release 1.5)
+-------------------------
+
+Release 1.5, ``fre_spare``, is release 1.3's layout with 33 groups of spare
+cells in its free sites, for a later fix of the control logic in the metal
+and via layers alone. It is built by ``make SPARES=1 handoff`` into
+``build/fre_spare/handoff/``. The node swaps the views of its four instances
+and moves nothing. The speed grade gets no spares in this release.
+
+What stays as in release 1.3:
+
+- the function, the register map and reset behaviour, the scan ports and
+  the 16 chains in their order;
+- the cell name, outline, every pin and the pin order, and the supply
+  straps, so ``fre.lef`` is byte for byte release 1.3's (run r14);
+- every cell of release 1.3 in its place and every wire of it: the spares
+  took free sites, only fill gave way, and no net of release 1.3 was routed
+  again;
+- the clock trees, whose mean insertion delays at the registers moved by
+  under 0.1 ps (``clk`` 281.3 ps at SS and 151.3 ps at FF, ``cfg_clk``
+  157.1 ps and 83.6 ps), and the timing: worst setup at SS +19.9 ps against
+  +20.0 ps, hold at FF +3.4 ps against +3.4 ps (run r14).
+
+What the spares allow: a metal-only revision, which keeps every cell and
+fill cell of release 1.5 in its place and changes only the signal routing,
+V1 to V6 and M2 to M7, and M1 only by the via enclosures on the cell pins
+that it reaches. The supply grid (M1, M2 and M5 to M9 shapes) does not
+change. Such a revision gives the node new GDS, netlist, parasitics and
+timing views with the same LEF and the same supply grid, and every layer
+under M1 stays as it is. The spare-cell plan gives what a group
+holds and the changes it can serve.
+
+What differs:
+
+- 660 spare cells (75.5 um2, 0.91% of the standard cells) take part of the
+  fill, so the timing views' area is 10,545.8 um2 against 10,470.3 um2, and
+  the pin capacitances and port timing are this layout's extraction (the
+  reference clock arrivals in the constraints files move by under 0.3 ps).
+- The spares have tied inputs and never switch, so power is 83.4 mW at TT
+  on the workload as in release 1.3, and standard-cell leakage is
+  0.2401 mW at SS and 0.0302 mW at TT against 0.2365 and 0.0295 mW. The
+  static drop is 9.8 mV, as in release 1.3.
+- ``fre.gds``, ``fre.v`` and ``fre.spef`` are new. The netlist holds the
+  spares by name (``spare_<group>_<kind>_<n>``); the timing views see their
+  flops as registers without a clock, because each clock pin is tied low.
+
+
 Speed grade 1g25 (release 1.4)
 ------------------------------
 

@@ -8,6 +8,39 @@ release run. Run r12 checked this again for releases 1.3 and 1.2 in a fresh
 clone of 87aa74e, and for releases 1.1 and 1.0 in fresh clones of 25cd53e
 and f6057eb.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.3's routed layout with 33 groups of spare cells in
+its free sites, so that a later fix of the control logic can be made in the
+metal and via layers alone (the spare-cell plan). Each group holds two scan
+flops, gates of nine kinds, two SLVT gates, three buffers and a tie-low and
+a tie-high cell, 660 spares and 75.5 um2 in all, placed by the data flow
+and on a 4 by 6 grid so that every standard cell lies within 32 um of a
+spare of each kind. Their inputs are tied, their outputs open, and none is
+on a scan chain or a clock net. No cell or wire of release 1.3 moved, the
+abstract is byte for byte release 1.3's, and the timing moved by at most
+0.16 ps. The sources, constraints and testbench are release 1.3's. The
+speed grade gets no spares.
+
+Run r14 is its layout, signed off on the main build with ``SIGNOFF PASS
+fre_spare: 29 passed`` (record written). It adds:
+
+- ``make SPARES=1``, which builds release 1.5 in ``build/fre_spare`` from
+  release 1.3's final database, with the insertion stage
+  ``flow/spares.tcl``, and ``signoff/fre_spare.toml``, whose ``[frozen]``
+  table keeps release 1.3's pins, pin order, outline, clock tree and
+  placement;
+- a time-only mode of the ECO stage for builds that may change no cell;
+- the spares in ``make measure``, with a bad case, and a map of them in
+  ``doc/figures/fre_spare_map.png``;
+- the floorplan and scan check and the stand-alone constraints check, which
+  take a flop whose clock pin a tie cell holds as a spare, each with a new
+  bad case.
+
+What stays open of release 1.5 is given in the spare-cell plan, section
+What stays open.
+
 Release 1.4
 -----------
 

@@ -194,6 +194,12 @@ bound, because the next groups are one pitch away, so the measurement's bad
 case removes the corner group ``g0_0``, whose cells then lie about 52 um
 from the nearest spare.
 
+.. image:: figures/fre_spare_map.png
+   :width: 400
+
+The map shows the spares (red) among the standard cells (grey) and the
+SRAMs (blue) of run r14's layout, drawn by ``make SPARES=1 figures``.
+
 
 What the spares do now
 ----------------------
@@ -340,3 +346,73 @@ group of ``u_csr`` (8.6 um away), a third inverter from ``sync`` or
 synchronized bit and the old hold term of ``csr_rdata_reg[3]``. A change that
 needs more than the spares within reach, or a kind that the groups do not
 hold in the needed number, is not a metal-only change.
+
+
+Results
+-------
+
+Run r14 is the layout of the release (``make SPARES=1``, 8 threads) and
+its sign-off, ``SIGNOFF PASS fre_spare: 29 passed``, with lock, frozen and
+goals compared and the record written. Release 1.3's figures are run r8's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (r8)
+     - Release 1.5 (r14)
+   * - setup at SS, TT, FF (ps)
+     - +20.0, +139.3, +205.4
+     - +19.9, +139.4, +205.3
+   * - hold at FF, SS (ps)
+     - +3.4, +15.0
+     - +3.4, +14.9
+   * - port skew (ps)
+     - 11.1
+     - 11.1
+   * - placed cells, cell area
+     - 46,032, 8,268.8 um2
+     - 46,692, 8,344.3 um2
+   * - utilization
+     - 55.8%
+     - 56.2%
+   * - spares
+     - none
+     - 660 in 33 groups, 75.5 um2
+   * - cells added, removed, nets routed again (sign-off)
+     - 79, 8, 155 (ECO 1 on release 1.2)
+     - 627, 0, 33
+   * - wire length, vias
+     - 360,478 um, 594,296
+     - 360,958 um, 596,427
+   * - standard-cell leakage at SS, TT (mW)
+     - 0.2365, 0.0295
+     - 0.2401, 0.0302
+   * - power at TT on the workload, static drop
+     - 83.4 mW, 9.8 mV (1.40%)
+     - 83.4 mW, 9.8 mV (1.40%)
+   * - largest distance to a spare of each kind
+     - none
+     - 28.0 to 30.1 um (bound 32 um)
+
+No slack moved by more than 0.16 ps (hold at SS), well within the 1 ps that
+we took as the extraction's noise. The ECO stage's endpoint lists of both
+builds give the same worst slacks to 0.2 ps.
+
+
+What stays open
+---------------
+
+- No metal-only change has been built on release 1.5, so the method above
+  (the delta, the choice by query, the routing with every other net held,
+  the time-only ECO stage, the frozen table with ``base_layers``) is
+  untried as a whole; the insertion stage tried its routing part.
+- The compactor's store clock-gate enable of ``g_store[3]`` (20.0 ps at SS)
+  can take no spare, and the other store gates only an SLVT one.
+- A group repairs the hold of one to three endpoints, so a hold repair
+  across a bus is not a metal-only change.
+- Sign-off counts 627 added cells for the 660 spares placed; its report does
+  not say which 33 it leaves out.
+- Each group's tie net holds its 38 spare inputs, so using one spare routes
+  the group's tie net again.

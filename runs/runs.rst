@@ -192,3 +192,23 @@ design, from the LEF sizes.
      - 0 (router, also after the ECO); 0 (DRC deck)
      - 8,260 cells, 2,247 SRAMs (55.7%)
      - ``r12_grade_1g25.rst``
+   * - r13
+     - release 1.5: spare cells in release 1.3's layout, first insertion; whole sign-off
+     - 16
+     - +19.9 (sign-off, func SS)
+     - 0
+     - +3.4 (sign-off, func FF)
+     - none (incremental route of 33 tie nets)
+     - 90 (router, first attempt), 0 after 8 attempts; 0 (DRC deck)
+     - 8,344 cells, 2,247 SRAMs
+     - ``r13_spare_trials.rst``; sign-off failed on the spare flops as clock-tree changes and on the missing record
+   * - r14
+     - release 1.5: spare cells; whole sign-off
+     - 16
+     - +19.9 (sign-off, func SS)
+     - 0
+     - +3.4 (sign-off, func FF)
+     - none (incremental route of 33 tie nets)
+     - 0 (router); 0 (DRC deck)
+     - 8,344 cells, 2,247 SRAMs (56.2%)
+     - ``r14_spares.rst``

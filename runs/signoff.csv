@@ -41,3 +41,17 @@ fre_eco1,setup_slack_ns,0.019984
 fre_eco1,synth_cells,41637
 fre_eco1,timed_endpoints,49174
 fre_eco1,wire_length_um,360478
+fre_spare,bench_sustained_pairs_per_cycle,1.809
+fre_spare,cell_area_um2,8344.31
+fre_spare,core_area_um2,19069.2
+fre_spare,die_area_um2,20304.7
+fre_spare,excepted_endpoints,788
+fre_spare,exceptions,18
+fre_spare,hold_slack_ns,0.003384
+fre_spare,max_delays_ns,14.8889
+fre_spare,period_ns,0.888889
+fre_spare,power_mw,83.3655
+fre_spare,setup_slack_ns,0.01994
+fre_spare,synth_cells,41637
+fre_spare,timed_endpoints,49174
+fre_spare,wire_length_um,360958
