@@ -708,7 +708,7 @@ signoff: signoff-design
 endif
 
 signoff-design: $(SIGNOFF_SYNTH) $(FROZEN_START) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) \
-    $(HANDOFF_SDC_CHECKED)
+    $(HANDOFF_SDC_CHECKED) $(if $(ECO_SOURCE),$(DESIGN_JSON))
 	@status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(SIGNOFF_NAME).log || status=1; \
 	$(SLACK_COMPARE) --limit $(ECO_HOLD_MARGIN) --out $(ECO_DIR)/reports/compare_slack.txt || status=1; \
