@@ -4,9 +4,8 @@ Kniphofia-FRE release notes
 The repository holds no tags, so every release is named by its commit. A
 clone of a release still rebuilds it, and its final DEF from ``make final``
 (``make ECO=eco1 final`` for release 1.3) is byte for byte that of its
-release run. Run r12 checked this again for releases 1.3 and 1.2 in a fresh
-clone of 87aa74e, and for releases 1.1 and 1.0 in fresh clones of 25cd53e
-and f6057eb.
+release run. Run r14 checked this again for releases 1.0 to 1.4 in fresh
+clones of their commits, on a new machine.
 
 Release 1.5
 -----------
@@ -14,7 +13,7 @@ Release 1.5
 Release 1.5 is release 1.3's routed layout with 33 groups of spare cells in
 its free sites, so that a later fix of the control logic can be made in the
 metal and via layers alone (the spare-cell plan). Each group holds two scan
-flops, gates of nine kinds, two SLVT gates, three buffers and a tie-low and
+flops, eleven RVT gates of eight kinds, two SLVT gates, three buffers and a tie-low and
 a tie-high cell, 660 spares and 75.5 um2 in all, placed by the data flow
 and on a 4 by 6 grid so that every standard cell lies within 32 um of a
 spare of each kind. Their inputs are tied, their outputs open, and none is
@@ -23,8 +22,10 @@ abstract is byte for byte release 1.3's, and the timing moved by at most
 0.16 ps. The sources, constraints and testbench are release 1.3's. The
 speed grade gets no spares.
 
-Run r14 is its layout, signed off on the main build with ``SIGNOFF PASS
-fre_spare: 29 passed`` (record written). It adds:
+Release 1.5 is commit 29c76f7, and run r14 is its layout. In a fresh clone
+of it, ``make signoff`` ended in ``SIGNOFF PASS`` for ``fre``, ``fre_eco1``,
+``fre_1g25`` and ``fre_spare`` (30 passed each), and the release bars
+passed on ``fre_spare`` (run r14's record, section Release run). It adds:
 
 - ``make SPARES=1``, which builds release 1.5 in ``build/fre_spare`` from
   release 1.3's final database, with the insertion stage

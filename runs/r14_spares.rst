@@ -101,3 +101,91 @@ SS +24.4 ps, hold at FF +4.7 ps, at SS +14.9 against +15.1 ps).
 
 Not run here: the hand-off views were checked by the stand-alone
 constraints check and the trial only; no top was timed with them.
+
+
+Release run
+-----------
+
+Release 1.5 was first committed as cce4706. In a fresh clone of it, with an
+empty build folder and the locked files beside it, ``make signoff
+SIGNOFF_JOBS=8 THREADS=8`` built release 1.2, ECO 1, the grade and the
+spares from synthesis and signed off the first three::
+
+  SIGNOFF PASS fre: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF FAIL fre_spare (not signed off): 1 passed; failed: design, bench, ...
+  error run: design: there is no file build/fre_spare/src/design.json
+  exit 2 after 6527 s
+
+The spares' build has no synthesis of its own, and synthesis is what writes
+the copy of the sources for the ECO and the grade; on the main build the
+copy was there from an earlier ``make SPARES=1 lock``. The sign-off target
+now asks for the copy itself (commit 29c76f7, the release commit). The
+final DEFs of that clone equal the main build's: release 1.2 ``1ff9c9a7``,
+release 1.3 ``e5036449``, the grade ``e8cf7719`` and release 1.5
+``5fa75fed``.
+
+In the same clone at 29c76f7, with its layouts as built, ``make SPARES=1
+signoff SIGNOFF_JOBS=6 THREADS=6`` wrote the copy of the sources and signed
+off release 1.5 with every own check::
+
+  SIGNOFF PASS fre_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  exit 0 after 2488 s
+
+with lock, frozen, goals and record compared.
+
+``signoff run -j 6 signoff/fre_spare.toml --release`` then passed in that
+clone (``SIGNOFF PASS fre_spare: 30 passed``, 2,292 s).
+
+That machine was replaced before the ``--record`` run or a whole run of
+``make signoff`` at 29c76f7 could end, so the release run was made again
+on a new machine of the same kind, with the same tool versions. In a fresh
+clone of 29c76f7, with an empty build folder and the locked files beside
+it, ``make signoff SIGNOFF_JOBS=8 THREADS=8`` built the four
+configurations from synthesis and signed them off, each with its own
+checks and bad cases::
+
+  SIGNOFF PASS fre: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  exit 0 after 9,308 s
+
+with lock, frozen, goals and record compared in each. ``fre_spare``'s
+record check compared 16 figures with the row of ``runs/signoff.csv``
+(cell area 8,344.3 um2, wire 3.6096e+05 um, power 83.365 mW, setup
++19.94 ps, hold +3.384 ps). Its own checks gave the figures of the main
+build above: slack comparison 3.02 ps within 4.50 ps, scan shift through
+the 16 chains, the reset check, the floorplan and scan check 13 of 13
+(66 flops with a tied clock left out), the supply comparison (M8 357, M9
+21 wires), the constraints check at SS and FF (66 clock pins tied), the
+trial 6 of 6 and the measurement (660 spares, 75.54 um2, 33 groups), and
+every bad case failed. The final DEFs equal the main build's (MD5 release
+1.2 ``1ff9c9a7``, release 1.3 ``e5036449``, the grade ``e8cf7719``,
+release 1.5 ``5fa75fed``), and release 1.5's ``fre.lef`` equals release
+1.3's byte for byte.
+
+Then, in the same clone, ``signoff run -j 7 signoff/fre_spare.toml
+--release`` and ``signoff run -j 7 signoff/fre_spare.toml --record``, each
+with a folder of its own, ran side by side (``--record`` cannot run with
+``--release``)::
+
+  SIGNOFF PASS fre_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  exit 0 after 1803 s (--release)
+  SIGNOFF PASS fre_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  exit 0 after 1867 s (--record: 14 figures written to runs/signoff.csv)
+
+The 14 figures that ``--record`` wrote are those committed from the main
+build: ``runs/signoff.csv`` of the clone is unchanged.
+
+On the new machine the earlier releases were rebuilt from their commits
+in fresh clones with ``make final`` (``make ECO=eco1 final`` for release
+1.3, ``make GRADE=1g25 final`` for release 1.4), and each final DEF is
+byte for byte that of its release run: f6057eb release 1.0 ``8b65ca7e``,
+25cd53e release 1.1 ``380152f1``, bd98e17 release 1.2 ``1ff9c9a7``,
+87aa74e releases 1.2 and 1.3 ``1ff9c9a7`` and ``e5036449``, 5c0d4c2
+releases 1.2, 1.3 and 1.4 ``1ff9c9a7``, ``e5036449`` and ``e8cf7719``.
+
+``.ci/run`` on a clean clone of 29c76f7 with an empty ``HOME`` passed in
+1,283 s, while the release run used eight cores beside it.

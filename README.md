@@ -89,7 +89,8 @@ read in place from `$FLOW_HOME/platforms/asap7`.
 ## Releases
 
 The repository holds no tags, so each release is named by its commit. A clone of a release rebuilds
-its final DEF byte for byte (checked again in run r12), and the release notes give its history.
+its final DEF byte for byte (checked again for every release in run r14), and the release notes give
+its history.
 
 | Release | Commit | Configuration | What it is | Run |
 |---|---|---|---|---|
@@ -98,7 +99,7 @@ its final DEF byte for byte (checked again in run r12), and the release notes gi
 | 1.2 | bd98e17 | `fre` (`make`) | release 1.1 closed on extracted parasitics by an ECO stage | r7 |
 | 1.3 | 87aa74e | `fre_eco1` (`make ECO=eco1`) | ECO 1 in release 1.2's layout, CTRL.enable resetting to 0 and STATUS bit 2 | r8 |
 | 1.4 | 5c0d4c2 | `fre_1g25` (`make GRADE=1g25`) | speed grade of release 1.3 at 1.25 GHz, pin for pin | r12 |
-| 1.5 | named in the release notes | `fre_spare` (`make SPARES=1`) | release 1.3's layout with 660 spare cells for metal-only changes | r14 |
+| 1.5 | 29c76f7 | `fre_spare` (`make SPARES=1`) | release 1.3's layout with 660 spare cells for metal-only changes | r14 |
 
 ## What is open
 
