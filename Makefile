@@ -26,8 +26,13 @@ DESIGN_JSON := design.json
 # An ECO builds in a folder of its own, from the release's final layout and a patched copy of the sources that
 # its make include describes: make ECO=eco1 TARGET. Without ECO, make builds the release.
 RELEASE_BUILD := build/$(TOP)
-ECOS := eco1
+# ECO 1 changes the RTL of release 1.2's layout; ECO 2 is a metal-only change of release 1.5's, with its spares.
+FUNCTIONAL_ECOS := eco1
+METAL_ECOS := eco2
+ECOS := $(FUNCTIONAL_ECOS) $(METAL_ECOS)
 ECO :=
+ECO_METAL :=
+ECO_METAL_BASE_BUILD :=
 ifneq ($(ECO),)
 include eco/$(ECO).mk
 endif
@@ -270,6 +275,7 @@ PATCH_INPUTS := $(call flow_sources,flow/functional_patch.tcl)
 .PHONY: release patch
 
 ifneq ($(ECO),)
+ifeq ($(ECO_METAL),)
 release:
 	@$(MAKE) --no-print-directory ECO= BUILD=$(RELEASE_BUILD) final
 
@@ -298,6 +304,66 @@ $(PATCH_DB) $(PATCH_CHAINS) &: $(PATCH_DIR)/inputs.sha256
 	    FRE_THREADS=$(THREADS) FRE_INPUT=$(RELEASE_FINAL_DB) FRE_PATCH=$(PATCH_CONES) FRE_CHAINS=$(RELEASE_CHAINS) \
 	    FRE_OUTPUT=$(PATCH_DIR) $(LAYOUT) flow/functional_patch.tcl)
 	@grep -E "^(cells|nets|router)" $(PATCH_DIR)/reports/patch_changes.rpt
+else
+# METAL-ONLY CHANGE
+# The delta's nets are found by query on the base release's final netlist, and the change is made in its final
+# database with its spare cells. The base release is built first, by a make of its own.
+METAL_DIR := $(BUILD)/metal
+METAL_DELTA := $(METAL_DIR)/delta.tcl
+METAL_BASE_FINAL_DB := $(ECO_METAL_BASE_BUILD)/final/$(TOP)_final.odb
+METAL_BASE_FINAL_DEF := $(ECO_METAL_BASE_BUILD)/final/$(TOP).def
+METAL_BASE_NETLIST := $(ECO_METAL_BASE_BUILD)/final/$(TOP)_final.v
+PATCH_DIR := $(METAL_DIR)
+PATCH_DB := $(METAL_DIR)/$(TOP)_metal.odb
+PATCH_CHAINS := $(METAL_DIR)/scan_chains.txt
+METAL_INPUTS := $(call flow_sources,flow/metal_eco.tcl)
+METAL_QUERY = python3 scripts/eco_query.py --netlist $(METAL_BASE_NETLIST) --def $(METAL_BASE_FINAL_DEF) \
+    $(addprefix --lib ,$(LIB_FILES))
+METAL_QUERY_CASE := tests/cases/eco_query_no_decode.sed
+# The reset check's bad case for the new bit: its source never leaves X, so the reads after the resets see it.
+METAL_RESET_CASE := tests/cases/reset_x_held_status_stuck.patch
+# The bench's bad case: a host that takes a STATUS read sooner than 36 cfg_clk cycles after clearing CTRL.enable as
+# final, which the specification does not count; a pair taken at the last edge then opens a box with old values.
+METAL_BENCH_CASE := +test=csr +skip_second_read
+
+release:
+	@$(MAKE) --no-print-directory ECO= SPARES=1 final
+
+$(METAL_BASE_FINAL_DEF): release ;
+
+patch: $(PATCH_DB)
+
+$(METAL_DIR)/delta.sha256: release FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(METAL_BASE_NETLIST) $(METAL_BASE_FINAL_DEF) $(ECO_METAL) scripts/eco_query.py scripts/eco_cones.py --text '$(LIB_FILES)'
+
+$(METAL_DELTA): $(METAL_DIR)/delta.sha256
+	@echo "nets of the delta, by query"
+	@$(METAL_QUERY) --delta $(ECO_METAL) --out $@ --report $(METAL_DIR)/query.rpt > $(METAL_DIR)/query.log 2>&1 \
+	    || { cat $(METAL_DIR)/query.log; exit 1; }
+	@grep -c "^net " $(METAL_DIR)/query.rpt | sed 's/^/queries resolved: /'
+
+$(METAL_DIR)/inputs.sha256: $(METAL_DELTA) release FORCE
+	@$(STAMP) $@ $(METAL_BASE_FINAL_DB) $(METAL_BASE_CHAINS) $(METAL_DELTA) $(METAL_INPUTS) --text '$(LAYOUT_VERSION)'
+
+# An attempt whose route leaves violations at a chosen spare names it, and the next attempt passes it over.
+METAL_ATTEMPTS := 4
+
+$(PATCH_DB) $(PATCH_CHAINS) &: $(METAL_DIR)/inputs.sha256
+	@echo "metal-only change"
+	@rm -f $(METAL_DIR)/avoid.txt && touch $(METAL_DIR)/avoid.txt
+	@for attempt in $$(seq 1 $(METAL_ATTEMPTS)); do \
+	    before=$$(wc -l < $(METAL_DIR)/avoid.txt); \
+	    start=$$(date +%s); \
+	    if FRE_THREADS=$(THREADS) FRE_INPUT=$(METAL_BASE_FINAL_DB) FRE_DELTA=$(METAL_DELTA) FRE_CHAINS=$(METAL_BASE_CHAINS) \
+	        FRE_OUTPUT=$(METAL_DIR) $(LAYOUT) flow/metal_eco.tcl > $(METAL_DIR)/metal_$$attempt.log 2>&1; then \
+	        echo "metal_$$attempt.log: $$(( $$(date +%s) - start )) s"; cp $(METAL_DIR)/metal_$$attempt.log $(METAL_DIR)/metal.log; break; fi; \
+	    echo "metal_$$attempt.log: failed after $$(( $$(date +%s) - start )) s"; grep "^spares passed over by" $(METAL_DIR)/metal_$$attempt.log || true; \
+	    if [ $$(wc -l < $(METAL_DIR)/avoid.txt) -le $$before ] || [ $$attempt -eq $(METAL_ATTEMPTS) ]; then \
+	        tail -n 20 $(METAL_DIR)/metal_$$attempt.log; exit 1; fi; \
+	done
+	@grep -E "^(cells added|spares used|spares passed|nets routed|router|gates left)" $(METAL_DIR)/reports/metal_changes.rpt
+endif
 endif
 
 # SPARE INSERTION
@@ -343,8 +409,8 @@ ECO_INPUTS := $(call flow_sources,flow/eco.tcl)
 
 eco: $(ECO_DB)
 
-# A build of spares may not repair, so its stage only times the layout.
-ECO_ENV := $(if $(SPARES),FRE_ECO_TIME_ONLY=1)
+# A build of spares or a metal-only change may not repair, so its stage only times the layout.
+ECO_ENV := $(if $(SPARES)$(ECO_METAL),FRE_ECO_TIME_ONLY=1)
 
 $(ECO_DIR)/inputs.sha256: $(ECO_INPUT) FORCE
 	@$(STAMP) $@ $(ECO_INPUT) $(SDC_FUNC) $(ECO_INPUTS) $(LAYOUT_HOOKS) --text '$(LAYOUT_VERSION)$(if $(ECO_ENV), | $(ECO_ENV))'
@@ -562,10 +628,23 @@ own: $(OWN_NETLIST) $(if $(ECO)$(SPARES),,$(PLACE_DB)) $(if $(ECO_SOURCE),$(DESI
 	$(RESET_X) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/reset_netlist
 	$(RESET_X) --rtl --case tests/cases/reset_x_fifo_count_no_reset.patch --out $(OWN_DIR)/reset_rtl_case
 ifneq ($(ECO),)
+ifeq ($(ECO_METAL),)
 	@echo "cone search on a bad case ($(notdir $(CONES_CASE))), which must list u_csr.csr_rdata_reg[5]:"
 	@$(MAKE) --no-print-directory ECO=$(ECO) BUILD=$(OWN_DIR)/cones_case ECO_PATCHES='$(ECO_RTL_PATCH) $(CONES_CASE)' \
 	    $(OWN_DIR)/cones_case/patch/cones.tcl > $(OWN_DIR)/cones_case.log 2>&1 || { tail -n 20 $(OWN_DIR)/cones_case.log; exit 1; }
 	@grep -F "changed   u_csr.csr_rdata_reg[5] " $(OWN_DIR)/cones_case/patch/cones.txt
+else
+	@echo "query of the delta on a bad case ($(notdir $(METAL_QUERY_CASE))), which must fail:"
+	@mkdir -p $(OWN_DIR)/query_case
+	@sed -f $(METAL_QUERY_CASE) $(ECO_METAL) > $(OWN_DIR)/query_case/delta.txt
+	@if $(METAL_QUERY) --delta $(OWN_DIR)/query_case/delta.txt --out $(OWN_DIR)/query_case/delta.tcl \
+	    --report $(OWN_DIR)/query_case/query.rpt > $(OWN_DIR)/query_case/query.log 2>&1; then \
+	    echo "the query passed a bad case"; exit 1; fi
+	@grep "FAIL" $(OWN_DIR)/query_case/query.rpt
+	$(RESET_X) --rtl --case $(METAL_RESET_CASE) --out $(OWN_DIR)/reset_rtl_read_case
+	python3 scripts/bench_case.py --simulator '$(SIM_FOUR_STATE)' --design $(DESIGN_JSON) \
+	    --plusargs '$(METAL_BENCH_CASE)' --expect 'still held after the read taken as final' --out $(OWN_DIR)/bench_case
+endif
 endif
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
@@ -606,7 +685,7 @@ spares-bench: $(if $(SPARES),$(DESIGN_JSON))
 MEASURE_DIR := $(BUILD)/measure
 MEASURE = python3 scripts/measure_layout.py $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
     --timing $(MEASURE_DIR) --netlist $(FINAL_NETLIST) --netlist $(SIGNOFF_SYNTH) \
-    $(if $(SPARES),--spare-settings flow/spare_settings.tcl)
+    $(if $(SPARES)$(ECO_METAL),--spare-settings flow/spare_settings.tcl)
 # With spares, a second bad case removes the group of the south-west grid square, whose cells then lie about
 # 52 um from the nearest spare.
 SPARES_CASE_GROUP := g0_0
@@ -670,13 +749,39 @@ endif
 # case moves one M9 strap.
 SUPPLY_COMPARE = python3 scripts/compare_supply.py --reference $(FROZEN_START) --layer M8 --layer M9
 SUPPLY_CASE := tests/cases/supply_m9_strap_moved.sed
-ifneq ($(GRADE)$(SPARES),)
+ifneq ($(GRADE)$(SPARES)$(ECO_METAL),)
 SUPPLY_CHECK = $(SUPPLY_COMPARE) --layout $(FINAL_DEF) || status=1; \
     echo "supply comparison on a bad case ($(notdir $(SUPPLY_CASE))), which must fail:"; \
     sed -f $(SUPPLY_CASE) $(FINAL_DEF) > $(MEASURE_DIR)/supply_case.def; \
     if $(SUPPLY_COMPARE) --layout $(MEASURE_DIR)/supply_case.def > $(MEASURE_DIR)/supply_case.log 2>&1; then \
         echo "the supply comparison passed a bad case"; status=1; fi; \
     rm -f $(MEASURE_DIR)/supply_case.def; grep "FAIL" $(MEASURE_DIR)/supply_case.log || status=1;
+endif
+
+# A metal-only change lists the masks that it changes, measured layer by layer from the base release's GDS and its
+# own, which may hold only the signal metal and via layers that its plan names. The bad case moves one cell of the
+# new GDS by a site, and the comparison must fail on a base layer.
+ifneq ($(ECO_METAL),)
+MASK_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+MASK_CASE_CELL := spare_admission_buf_0
+MASKS = $(PYTHON_EXE) scripts/compare_masks.py --before $(ECO_METAL_BASE_BUILD)/final/$(TOP).gds --after $(FINAL_GDS) \
+    --top $(TOP) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    $(addprefix --allow ,$(MASK_LAYERS)) --threads $(THREADS)
+HANDOFF_MASKS := $(HANDOFF_DIR)/$(TOP)_masks.txt
+
+handoff: $(HANDOFF_MASKS)
+
+$(HANDOFF_MASKS): $(FINAL_GDS) scripts/compare_masks.py
+	@echo "hand-off: masks changed from $(notdir $(ECO_METAL_BASE_BUILD))"
+	@mkdir -p $(@D)
+	@$(call logged,$(HANDOFF_DIR)/masks.log, $(MASKS) --report $@)
+	@grep -E "^(PASS|FAIL)" $@
+
+MASK_CHECK = echo "mask comparison on a bad case ($(MASK_CASE_CELL) moved by a site), which must fail:"; \
+    mkdir -p $(MEASURE_DIR); \
+    if $(MASKS) --move-instance $(MASK_CASE_CELL) 0.054 --report $(MEASURE_DIR)/masks_case.txt \
+        > $(MEASURE_DIR)/masks_case.log 2>&1; then echo "the mask comparison passed a bad case"; status=1; fi; \
+    grep "^FAIL" $(MEASURE_DIR)/masks_case.txt || status=1;
 endif
 
 # Spare flops, whose clocks are tied, stay out of the chains; the bad case drives one group's tie net from a port.
@@ -690,7 +795,7 @@ SPARES_CHAIN_CHECK = echo "floorplan and scan check on a bad case ($(notdir $(SP
 endif
 
 # The release is signed off first, then each ECO and each speed grade on its own build.
-FROZEN_START := $(if $(SPARES),$(SPARES_BASE_FINAL_DEF),$(if $(ECO),$(RELEASE_FINAL_DEF),$(if $(GRADE),$(GRADE_RELEASE_DEF),$(ROUTE_DEF))))
+FROZEN_START := $(if $(SPARES),$(SPARES_BASE_FINAL_DEF),$(if $(ECO_METAL),$(METAL_BASE_FINAL_DEF),$(if $(ECO),$(RELEASE_FINAL_DEF),$(if $(GRADE),$(GRADE_RELEASE_DEF),$(ROUTE_DEF)))))
 SLICES_LIST := $(if $(ECO)$(SPARES),$(RELEASE_BUILD),$(BUILD))/slices/slices.txt
 
 .PHONY: signoff-design
@@ -699,16 +804,17 @@ ifeq ($(ECO)$(GRADE)$(SPARES),)
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-design || status=1; \
-	for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-design || status=1; done; \
+	for eco in $(FUNCTIONAL_ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-design || status=1; done; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-design || status=1; done; \
 	$(MAKE) --no-print-directory SPARES=1 signoff-design || status=1; \
+	for eco in $(METAL_ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-design || status=1; done; \
 	exit $$status
 else
 signoff: signoff-design
 endif
 
 signoff-design: $(SIGNOFF_SYNTH) $(FROZEN_START) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_FAST_LIB) $(HANDOFF_SDCS) \
-    $(HANDOFF_SDC_CHECKED) $(if $(ECO_SOURCE),$(DESIGN_JSON))
+    $(HANDOFF_SDC_CHECKED) $(HANDOFF_MASKS) $(if $(ECO_SOURCE),$(DESIGN_JSON))
 	@status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff_$(SIGNOFF_NAME).log || status=1; \
 	$(SLACK_COMPARE) --limit $(ECO_HOLD_MARGIN) --out $(ECO_DIR)/reports/compare_slack.txt || status=1; \
@@ -723,6 +829,7 @@ signoff-design: $(SIGNOFF_SYNTH) $(FROZEN_START) $(FINAL_DEF) $(FINAL_GDS) $(HAN
 	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FINAL_DEF) $(SLICES_LIST) || status=1; \
 	$(SUPPLY_CHECK) \
 	$(SPARES_CHAIN_CHECK) \
+	$(MASK_CHECK) \
 	$(CELL_REPORT) --max-slvt-pct $(SLVT_MAX_PCT) $(FINAL_NETLIST) > /dev/null || status=1; \
 	exit $$status
 

@@ -53,6 +53,19 @@ that needs delay. It also recomputed the group's area, the counts, the grid
 and the distance bound from the LEF sizes and release 1.3's DEF, and found
 them right.
 
+R62 to R68 come from a reading of the plan of ECO 2 (STATUS bit 3, the first
+metal-only change on release 1.5), its specification change and its layout
+stage against the requirements. The reading came after the stage's first
+runs (run r15), not before the first layout run as intended. It worked five
+cases through the plan edge by edge: a pair taken at the last edge before
+the ports close with bits 2 and 3 in separate synchronizers; each reset alone
+with bit 3 at 1 and a read in the first ``cfg_clk`` cycle after it; the
+spares, distances and hold of the new paths; scan; and the proofs. It found
+the 36-cycle rule sound with 5.3 ns to spare, the new ``clk`` path's hold at
+FF +36.1 ps and the scan hops +23.2 to +28.4 ps, so no spare ``buf`` was
+needed, and the three rerouted clock leaves moving their other sinks' hold by
+1.2 ps at most.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 29 25
@@ -681,6 +694,73 @@ them right.
        names the seven pipeline gates; leakage taken from Liberty and the
        measurement.
      - insertion report and ``make measure`` of run r13
+   * - R62
+     - ECO 2's testbench patch did not exist, and ECO 1's bench failed on the
+       new RTL: ``+test=rounds`` read STATUS 0xfc where it expected 0xf0, the
+       second round's opening pairs being held in the buffers while box 0
+       flushed, so bit 3 read 1 as intended. Nothing tested bit 3.
+     - major
+     - ``eco/eco2_bench.patch``, written from the specification change alone,
+       tests bit 3 with pairs held for a closed box and after they drain, the
+       sequence end to end, each reset alone with bit 3 at 1 and a read in the
+       first cycle after each reset, and a bad case that skips the 36-cycle
+       read; every STATUS comparison counts bit 3.
+     - sign-off's bench, coverage and mutant checks of ``fre_eco2``
+   * - R63
+     - The layout stage ran before this reading; the plan named run r15 with
+       no record; the query's bad case file was missing; the integration
+       notes had no bit 3 and the old chain lengths.
+     - minor
+     - Run r15 records the runs, failed ones too; the bad case exists; the
+       integration notes have a section for release 1.6 (chains of 772 and
+       303 flops).
+     - ``make ECO=eco2 own``; run r15
+   * - R64
+     - At power-up with a core reset of four ``clk`` cycles, a read in the
+       first ``cfg_clk`` cycle after it can return bits 0, 2 and 3 unknown,
+       and bit 3, whose source has no reset, stays unknown one edge longer
+       than bit 2. The specification said every bit was known.
+     - minor
+     - The specification's row counts only reads three or more cycles after
+       the core took its reset values, and says what a sooner read can
+       return; the plan says where bit 3 differs from bit 2.
+     - four-state reset check, with STATUS reads in the first cycle after each
+       reset (bad case: a source that never leaves X)
+   * - R65
+     - Two timing statements were wrong: a read that counts samples bit 3's
+       source 6.2 ns after its latest rise, not two ``cfg_clk`` cycles; and
+       the source falls one edge after bit 2's source takes its reset value,
+       not at it. The 36-cycle rule holds.
+     - minor
+     - Both sentences corrected.
+     - the bench's 36-cycle reads
+   * - R66
+     - After a configuration reset with bit 3 at 1, a held pair admitted after
+       the core holds the reset values opens its box with them before a read
+       can show bit 3 = 0, so the row's "admitted as without the reset"
+       promised too much.
+     - minor
+     - The rows say so and point to R29's remedy (a core reset before
+       CTRL.enable = 1).
+     - ``+test=cfg_reset`` with pairs held across the reset
+   * - R67
+     - The query took the first of several matching nets by name, and would
+       have taken a match checked on random values alone. Both function
+       queries matched two nets (ECO 1's copies).
+     - minor
+     - A match must be proved over its whole support; several matches need an
+       instance named in the query, and the net whose driver lies nearest to
+       it is taken; the report lists every match.
+     - the query's bad case (an unmapped address decode) in ``make ECO=eco2
+       own``
+   * - R68
+     - The stage set ``dont_touch`` on the spares left free and never cleared
+       it, and the database refuses to move a pin of a ``dont_touch`` cell, so
+       the next change would stop at its first spare.
+     - minor
+     - The stage clears ``dont_touch`` on each spare it takes before moving its
+       pins.
+     - the stage on release 1.6's database with a one-gate delta (run r15)
 
 The following were checked and found sound: the negation of -2^23 with a
 negate bit and carry-in, the three-cycle forwarding depth, first-touch zero, a

@@ -139,6 +139,21 @@ puts "abstract: $port_count ports with their layers, obstructions on [join $obst
 file copy -force $::env(FRE_NETLIST) $output_dir/$top_module.v
 file copy -force $::env(FRE_GDS) $output_dir/$top_module.gds
 
+# The netlist for a top's layout-versus-schematic check holds every cell of
+# the layout, fill, decap and taps too, each with its supply pins, so that a
+# cell with no signal pin (a tie-high spare) is written with pins and no cell
+# of the GDS is missing from it. The functional netlist above leaves out the
+# physical cells.
+write_verilog -include_pwr_gnd $output_dir/${top_module}_lvs.v
+set channel [open $output_dir/${top_module}_lvs.v]
+set written [regexp -all -line {^ \S+ \S+ +\(} [read $channel]]
+close $channel
+set instances [llength [$block getInsts]]
+if {$written != $instances} {
+    error "netlist for LVS: $written instances written, $instances in the layout"
+}
+puts "netlist for LVS: $written instances with supply pins, as many as the layout holds"
+
 # The constraints are written for each corner by handoff_sdc.tcl. A copy of
 # the functional constraints would source the sign-off installation, so an
 # older one is removed.

@@ -238,14 +238,53 @@ def read_spare_settings(path):
     return group, int(value("spare_groups_planned")), value("spare_prefix"), float(value("spare_distance_bound"))
 
 
+def spare_nets(path, prefix):
+    """The nets on the pins of each spare, from the DEF's NETS section, special nets aside."""
+    nets = defaultdict(set)
+    section = False
+    statement = ""
+    found = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if not section:
+                if words[0] == "NETS":
+                    section = True
+                    found = True
+                continue
+            if words[:2] == ["END", "NETS"]:
+                break
+            statement += " " + line.strip()
+            if not statement.rstrip().endswith(";"):
+                continue
+            parts = statement.split()
+            statement = ""
+            if parts[0] != "-":
+                continue
+            net = parts[1]
+            for index, word in enumerate(parts[:-3]):
+                if word == "(" and parts[index + 1].startswith(prefix):
+                    nets[parts[index + 1]].add(net)
+    require(found, f"{path}: no NETS section")
+    return nets
+
+
 def spares(args, sizes, out):
     import numpy
     group, expected_groups, prefix, bound = read_spare_settings(args.spare_settings)
     units, _, components = read_def(args.def_file)
     name_pattern = re.compile(re.escape(prefix) + r"(.+)_([a-z0-9]+)_([0-9]+)$")
+    # A spare is used once one of its pins is on a net other than its group's tie net.
+    connections = spare_nets(args.def_file, prefix)
+    tie_net = re.compile(re.escape(prefix) + r".+_tie$")
+    used = {name for name, nets in connections.items() if any(not tie_net.match(net) for net in nets)}
 
     kinds = {kind: (cell, count) for kind, cell, count in group}
     found = defaultdict(list)
+    free = defaultdict(list)
+    used_by_kind = defaultdict(list)
     groups = set()
     others = []
     for name, master, x, y, orient in components:
@@ -259,6 +298,10 @@ def spares(args, sizes, out):
             require(master == kinds[match.group(2)][0], f"spare {name} is a {master}, not a {kinds[match.group(2)][0]}")
             found[match.group(2)].append(centre)
             groups.add(match.group(1))
+            if name in used:
+                used_by_kind[match.group(2)].append(name)
+            else:
+                free[match.group(2)].append(centre)
         else:
             others.append(centre)
     require(others, f"{args.def_file}: no standard cells")
@@ -268,26 +311,34 @@ def spares(args, sizes, out):
     total_cells = 0
     total_area = 0.0
     faults = []
-    out.append("kind      cell                   count  planned  area (um2)  largest distance to a standard cell (um)")
+    out.append("kind      cell                   count  planned  area (um2)  used  free  largest distance to a standard "
+               "cell from a free spare (um)")
     for kind, cell, count in group:
         planned = count * expected_groups
         area = len(found[kind]) * sizes[cell][0] * sizes[cell][1]
         total_cells += len(found[kind])
         total_area += area
         distance = float("inf")
-        if found[kind]:
-            spare_points = numpy.array(found[kind])
+        if free[kind]:
+            spare_points = numpy.array(free[kind])
             nearest = numpy.full(len(points), numpy.inf)
             for spare in spare_points:
                 nearest = numpy.minimum(nearest, numpy.abs(points - spare).sum(axis=1))
             distance = float(nearest.max())
-        out.append(f"{kind:9s} {cell:22s} {len(found[kind]):5d}  {planned:7d}  {area:10.2f}  {distance:8.2f}")
+        out.append(f"{kind:9s} {cell:22s} {len(found[kind]):5d}  {planned:7d}  {area:10.2f}  {len(used_by_kind[kind]):4d}  "
+                   f"{len(free[kind]):4d}  {distance:8.2f}")
         if len(found[kind]) != planned:
             faults.append(f"{kind}: {len(found[kind])} spares, {planned} planned")
         if distance > bound:
             faults.append(f"{kind}: a standard cell lies {distance:.2f} um from the nearest spare, over {bound:.1f} um")
-    out.append(f"spares: {total_cells} cells, {total_area:.2f} um2; Manhattan distances between cell centres, "
-               f"bound {bound:.1f} um")
+    out.append(f"spares: {total_cells} cells, {total_area:.2f} um2, {len(used)} used; Manhattan distances between "
+               f"cell centres, bound {bound:.1f} um")
+    by_group = defaultdict(list)
+    for name in used:
+        match = name_pattern.match(name)
+        by_group[match.group(1)].append(f"{match.group(2)}_{match.group(3)}")
+    for group_name in sorted(by_group):
+        out.append(f"  used in group {group_name}: {', '.join(sorted(by_group[group_name]))}")
     if len(groups) != expected_groups:
         faults.append(f"{len(groups)} groups, {expected_groups} planned")
     require(not faults, "; ".join(faults))

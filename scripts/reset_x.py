@@ -21,6 +21,8 @@ CONTROL_LINE = re.compile(
     r"^CONTROL (\w+) samples (\d+) unknown (\d+) first_unknown_ns (-?[\d.]+) known_from_ns (-?[\d.]+) (PASS|FAIL)$",
     re.M)
 DATA_LINE = re.compile(r"^DATA (\w+) unknown_bits (\d+) of (\d+)$", re.M)
+READ_LINE = re.compile(r"^READ (\w+) (.*) (PASS|FAIL)$", re.M)
+READS = ("after_both_resets", "after_core_reset", "after_configuration_reset")
 CONTROLS = ("pr0_ready", "pr1_ready", "pkt_valid", "csr_ack")
 
 
@@ -120,6 +122,12 @@ def main():
             rows.append(f"{name:9}  {samples:>7}  {unknown:>7}  {known:>15}  {verdict}")
         else:
             rows.append(f"{name:9}  {'':>7}  {'':>7}  {'':>15}  NO RESULT")
+    reads = {match.group(1): match.groups() for match in READ_LINE.finditer(text)}
+    for name in READS:
+        if name in reads:
+            rows.append(f"STATUS read {name}: {reads[name][1]}: {reads[name][2]}")
+        else:
+            rows.append(f"STATUS read {name}: NO RESULT")
     for match in DATA_LINE.finditer(text):
         rows.append(f"{match.group(1):9}  unknown bits at the end: {match.group(2)} of {match.group(3)}")
     final = re.search(r"^FINAL .*$", text, re.M)
@@ -129,13 +137,15 @@ def main():
     (out / "summary.txt").write_text(summary + "\n")
     print(summary)
 
-    finished = len(controls) == len(CONTROLS) and re.search(r"^RESET X (PASS|FAIL)", text, re.M)
+    finished = (len(controls) == len(CONTROLS) and all(name in reads for name in READS)
+                and re.search(r"^RESET X (PASS|FAIL)", text, re.M))
     passed = (finished and status == 0 and re.search(r"^RESET X PASS$", text, re.M)
-              and all(controls[name][-1] == "PASS" for name in CONTROLS))
+              and all(controls[name][-1] == "PASS" for name in CONTROLS)
+              and all(reads[name][-1] == "PASS" for name in READS))
     print(f"reset check: {'passed' if passed else 'failed'} in {seconds:.0f} s (exit {status}), log {log}")
 
     if not finished:
-        print("reset check: the simulation ended without a result for every control output")
+        print("reset check: the simulation ended without a result for every control output and STATUS read")
         return 2
     if args.case:
         if passed:

@@ -14,13 +14,15 @@ module reset_x_tb;
   logic [255:0] pkt_data;
   logic [31:0]  csr_rdata;
   logic [15:0]  scan_out;
+  logic         csr_req = 1'b0;
 
   always #(CLK_HALF) clk = ~clk;
   always #(CFG_HALF) cfg_clk = ~cfg_clk;
 
-  // Every input but the resets sits at its idle value from time zero, and
-  // nothing else is driven, so each state bit starts and stays X until a
-  // reset reaches it.
+  // Every input but the resets and the register request sits at its idle
+  // value from time zero, and nothing else is driven, so each state bit starts
+  // and stays X until a reset reaches it. The request reads STATUS once after
+  // each reset.
   fre dut (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -45,9 +47,9 @@ module reset_x_tb;
     .pkt_valid    (pkt_valid),
     .pkt_ready    (1'b1),
     .pkt_data     (pkt_data),
-    .csr_req      (1'b0),
+    .csr_req      (csr_req),
     .csr_write    (1'b0),
-    .csr_addr     (6'd0),
+    .csr_addr     (6'd1),
     .csr_wdata    (32'd0),
     .csr_ack      (csr_ack),
     .csr_rdata    (csr_rdata),
@@ -100,6 +102,37 @@ module reset_x_tb;
     return count;
   endfunction
 
+  // A STATUS read requested in the first cfg_clk cycle after a reset pin
+  // rises: the request is up before the next edge, and the data is taken when
+  // csr_ack rises.
+  int reads_failed = 0;
+
+  task automatic read_status(string name);
+    int cycles = 0;
+    csr_req = 1'b1;
+    while (csr_ack !== 1'b1 && cycles < 64) begin
+      @(posedge cfg_clk);
+      #(0.1);
+      cycles++;
+    end
+    if (csr_ack !== 1'b1) begin
+      $display("READ %s no_ack after %0d cfg_clk cycles FAIL", name, cycles);
+      reads_failed++;
+    end else begin
+      $display("READ %s unknown_bits %0d of 32 bit3 %b after %0d cfg_clk cycles %s", name,
+               unknown_bits({224'd0, csr_rdata}, 32), csr_rdata[3], cycles,
+               $isunknown(csr_rdata) ? "FAIL" : "PASS");
+      if ($isunknown(csr_rdata))
+        reads_failed++;
+    end
+    csr_req = 1'b0;
+    while (csr_ack !== 1'b0 && cycles < 128) begin
+      @(posedge cfg_clk);
+      #(0.1);
+      cycles++;
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     int failed;
@@ -120,6 +153,25 @@ module reset_x_tb;
     release_time = $realtime;
     released = 1'b1;
     $display("RESET released at %.3f ns after %0d cfg_clk cycles", release_time, reset_cycles);
+    read_status("after_both_resets");
+
+    // Each domain's reset alone, for the minimum four cycles of its clock, with
+    // a read at once after it
+    repeat (8) @(posedge cfg_clk);
+    @(posedge clk);
+    #(0.2);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #(0.2);
+    rst_n = 1'b1;
+    read_status("after_core_reset");
+    repeat (8) @(posedge cfg_clk);
+    #(1.3);
+    cfg_rst_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    #(1.3);
+    cfg_rst_n = 1'b1;
+    read_status("after_configuration_reset");
 
     repeat (run_cycles) @(posedge cfg_clk);
     #(0.1);
@@ -139,11 +191,12 @@ module reset_x_tb;
     $display("DATA pkt_data unknown_bits %0d of 256", unknown_bits(pkt_data, 256));
     $display("DATA csr_rdata unknown_bits %0d of 32", unknown_bits({224'd0, csr_rdata}, 32));
 
-    if (failed == 0) begin
+    if (failed == 0 && reads_failed == 0) begin
       $display("RESET X PASS");
     end else begin
-      $display("RESET X FAIL: %0d control outputs unknown after reset", failed);
-      $error("reset left a control output unknown");
+      $display("RESET X FAIL: %0d control outputs unknown after reset, %0d STATUS reads with unknown bits",
+               failed, reads_failed);
+      $error("reset left a control output or read data unknown");
     end
     $finish;
   end
