@@ -10,6 +10,70 @@ layout (run r7) with ECO 1 built into it. Its outline, pins and supply straps
 are those of release 1.1.
 
 
+STATUS bit 3, a metal-only revision (release 1.6)
+-------------------------------------------------
+
+Release 1.6, ``fre_eco2``, is release 1.5 with STATUS bit 3 built from its
+spare cells in the metal and via layers alone. It is built by ``make
+ECO=eco2 handoff`` into ``build/fre_eco2/handoff/``. The node swaps the
+views of its four instances and moves nothing.
+
+What changes for the node:
+
+- **The register map.** STATUS bit 3 reads 1 while a pair taken at a
+  pair-result port waits in the port's buffer and so can still open a box.
+  Before it changes a box's registers for the box's next round, software
+  writes CTRL.enable = 0, reads STATUS until a read whose ``csr_ack`` rises
+  36 or more ``cfg_clk`` cycles after that write returns bit 3 = 0, then
+  writes the registers and CTRL.enable = 1. A read sooner than 36 cycles
+  does not count for bit 3, even with bit 2 at 0; bit 3 can stay 1 while a
+  held pair waits for a box that the other port has not closed, and then
+  the ports must run again or the core be reset (the interface
+  specification, Register port). Bit 3 is 0 three ``cfg_clk`` cycles after
+  a core reset, and a configuration reset leaves it following the core.
+- **The masks.** The revision changes the masks of M2, M3, M4, M5 and M6
+  and of V1, V2, V3, V4 and V5, and no other (``fre_masks.txt``, measured
+  from the GDS of releases 1.5 and 1.6 layer by layer). Every base layer,
+  M1, M7 to M9, V0 and V6 to V8 stays as in release 1.5.
+- **The timing of ``csr_rdata[3]``.** It comes from ``csr_rdata_reg[3]``
+  as before, so the port's output delay and the views' clock-to-output arc
+  are those of the other read-data bits; the new read path into that
+  register has +538 ps or more at SS, and the crossing from the core to
+  the synchronizer +715 ps against its one-``clk``-period bound (run r15).
+- **New views.** ``fre.gds``, ``fre.v``, ``fre_lvs.v``, ``fre.spef`` and
+  the timing views are this layout's. ``fre_lvs.v`` is the netlist for a
+  top's LVS: every cell of the GDS, fill, decap and taps too, with supply
+  pins.
+
+What stays as in release 1.5:
+
+- the cell name, outline, every pin and the pin order, and the supply
+  straps, so ``fre.lef`` is byte for byte release 1.3's and release 1.5's
+  (run r15);
+- every cell and fill cell in its place, and every wire but those of the
+  28 nets routed again;
+- the clock trees: three spare flops joined leaf nets, and the mean
+  insertion delays at the registers moved by 0.24 ps at most from release
+  1.5's (``clk`` 281.1 ps at SS and 151.5 ps at FF, ``cfg_clk`` 155.8 ps
+  and 83.1 ps, sign-off's figures); worst setup +20.0 ps at SS and hold
+  +3.4 ps at FF, as in release 1.5 (run r15);
+- the scan ports and the 16 chains, with the three new flops inserted:
+  chain 2 has 772 flops and chain 15 303, so a full load at 100 MHz takes
+  772 cycles;
+- power 83.4 mW at TT on the workload and a static drop of 9.8 mV
+  (1.40%).
+
+The grade, ``fre_1g25`` (release 1.4), gets no bit 3: its STATUS bit 3
+reads 0 always. Software on a node that mixes the two parts reads STATUS
+bit 3 only on parts of release 1.6, or keeps to the older rule on every
+part: after clearing CTRL.enable and reading bit 2 = 0, it waits until each
+box it will change reads idle in STATUS (bits 4 or 8 clear) and stays idle
+over reads that span the time the held pairs need to drain, which the
+specification does not bound; a box opened meanwhile by a held pair keeps
+the old values for one round. The register map does not tell the parts
+apart: software knows each part's release from the node's bill of
+materials.
+
 Spare cells (release 1.5)
 -------------------------
 

@@ -7,6 +7,64 @@ clone of a release still rebuilds it, and its final DEF from ``make final``
 release run. Run r14 checked this again for releases 1.0 to 1.4 in fresh
 clones of their commits, on a new machine.
 
+Release 1.6
+-----------
+
+Release 1.6 (``fre_eco2``) is ECO 2, the first metal-only change: STATUS bit
+3 shows the pairs held in the pair-result ports' buffers, which can still
+open a box after bit 2 reads 0 (design review R30), and the specification
+states a sequence that software can rely on before it changes a box's
+registers (Register port). The change is built from eleven of release 1.5's
+spare cells in its routed layout: every cell and fill cell keeps its place,
+only signal wires and vias on M2 to M6 and V1 to V5 change, 28 nets are
+routed again, and the abstract is byte for byte release 1.3's (the plan of
+ECO 2). The speed grade gets no bit 3; its STATUS bit 3 reads 0.
+
+Run r15 is its layout. Its sign-off on the main build ended in ``SIGNOFF
+PASS fre_eco2: 29 passed`` with lock, frozen, goals and the new crossing
+compared, ``equiv`` and ``rtl`` proving the layout equal to the patched
+synthesis and RTL, and the record written; the project's own checks passed,
+each bad case failing.
+
+It adds:
+
+- ``make ECO=eco2``, which builds release 1.6 in ``build/fre_eco2`` from
+  release 1.5's final database: the delta ``eco/eco2_delta.txt``, whose nets
+  ``scripts/eco_query.py`` finds by pin or by proved function, and the
+  metal-only stage ``flow/metal_eco.tcl``; and ``signoff/fre_eco2.toml``,
+  whose ``[frozen]`` table keeps release 1.5's base layers, V7 to M9, pins,
+  pin order, outline and clock tree, with goals of no cell added, removed,
+  moved or resized;
+- the list of the masks that the revision changes, measured from the GDS of
+  releases 1.5 and 1.6 layer by layer (``scripts/compare_masks.py``), in the
+  hand-off as ``fre_masks.txt``, with a bad case of one cell moved;
+- a hand-off netlist for a top's layout-versus-schematic check,
+  ``fre_lvs.v``, which holds every cell of the GDS with its supply pins
+  (below);
+- STATUS reads in the first ``cfg_clk`` cycle after each reset in the
+  four-state reset check, for every configuration, with a bad case for
+  bit 3;
+- the spares used and free by kind and group in ``make measure``.
+
+**The cells that release 1.5's sign-off left out.** Sign-off counted 627
+added cells for release 1.5's 660 spares. Its report gives only the figure.
+The 33 it leaves out are the 33 tie-high spares
+(``spare_<group>_tiehi_0``), the only added cells with no signal connection:
+each group's tie net holds its tie-low cell and 18 spare inputs, 33 times 19
+is 627, and the tie-high output is open. The hand-off netlist, the DEF and
+the GDS of release 1.5 hold the same 46,692 standard cells and 8 SRAMs by
+name and cell, the tie-high spares among them; the netlist writes each of
+those as an instance with no pins (``TIEHIx1_ASAP7_75t_L
+spare_g1_3_tiehi_0 ();``), and it leaves out the fill, decap and tap cells,
+as a functional netlist does. A top's LVS that builds its netlist from
+release 1.5's ``fre.v`` would therefore find the decap cells, whose
+transistors the GDS holds, and may drop the 33 pinless instances and find
+them too. Release 1.6 mends that at its cause: the hand-off also writes
+``fre_lvs.v`` with every cell of the layout and its supply pins (105,817
+instances, as many as the DEF's), so no cell is pinless or missing. For
+release 1.5, a top that runs LVS should take its netlist from the layout
+database or use release 1.6's form; release 1.5's views are not changed.
+
 Release 1.5
 -----------
 

@@ -404,15 +404,18 @@ builds give the same worst slacks to 0.2 ps.
 What stays open
 ---------------
 
-- No metal-only change has been built on release 1.5, so the method above
-  (the delta, the choice by query, the routing with every other net held,
-  the time-only ECO stage, the frozen table with ``base_layers``) is
-  untried as a whole; the insertion stage tried its routing part.
+- The method above was first used by ECO 2 (release 1.6, the plan of ECO
+  2): eleven spares, 28 nets routed again and only M2 to M6 and V1 to V5
+  changed. One spare there, an ``ao21`` beside the register it was to drive,
+  could not be reached without a wire of the release, so the stage passes
+  such a spare over and takes the next nearest.
 - The compactor's store clock-gate enable of ``g_store[3]`` (20.0 ps at SS)
   can take no spare, and the other store gates only an SLVT one.
 - A group repairs the hold of one to three endpoints, so a hold repair
   across a bus is not a metal-only change.
-- Sign-off counts 627 added cells for the 660 spares placed; its report does
-  not say which 33 it leaves out.
+- Sign-off counts 627 added cells for the 660 spares placed; the 33 it
+  leaves out are the tie-high spares, which have no signal connection, and
+  the hand-off netlist writes them without pins (the release notes,
+  Release 1.6).
 - Each group's tie net holds its 38 spare inputs, so using one spare routes
   the group's tie net again.

@@ -212,3 +212,13 @@ design, from the LEF sizes.
      - 0 (router); 0 (DRC deck)
      - 8,344 cells, 2,247 SRAMs (56.2%)
      - ``r14_spares.rst``
+   * - r15
+     - release 1.6: ECO 2, STATUS bit 3 from 11 spares in release 1.5's metal; whole sign-off
+     - 16
+     - +20.0 (sign-off, func SS)
+     - 0
+     - +3.4 (sign-off, func FF)
+     - none (incremental route of 28 nets, every other net held)
+     - 3 (router, first attempt at a spare beside held wires), 0 in the second; 0 (DRC deck)
+     - 8,344 cells, 2,247 SRAMs (56.2%)
+     - ``r15_eco2.rst``

@@ -41,6 +41,20 @@ fre_eco1,setup_slack_ns,0.019984
 fre_eco1,synth_cells,41637
 fre_eco1,timed_endpoints,49174
 fre_eco1,wire_length_um,360478
+fre_eco2,bench_sustained_pairs_per_cycle,1.809
+fre_eco2,cell_area_um2,8344.31
+fre_eco2,core_area_um2,19069.2
+fre_eco2,die_area_um2,20304.7
+fre_eco2,excepted_endpoints,792
+fre_eco2,exceptions,18
+fre_eco2,hold_slack_ns,0.003384
+fre_eco2,max_delays_ns,14.8889
+fre_eco2,period_ns,0.888889
+fre_eco2,power_mw,83.3706
+fre_eco2,setup_slack_ns,0.020005
+fre_eco2,synth_cells,41395
+fre_eco2,timed_endpoints,49186
+fre_eco2,wire_length_um,361123
 fre_spare,bench_sustained_pairs_per_cycle,1.809
 fre_spare,cell_area_um2,8344.31
 fre_spare,core_area_um2,19069.2

@@ -9,36 +9,41 @@ IDs, box sizes, tile counts and counters. The node places four copies of the mac
 a faster bin, the speed grade `fre_1g25`, with the core clock at 1.25 GHz and the same pins. Release
 1.5, `fre_spare`, is release 1.3's layout with 33 groups of spare cells in its free sites, so that a
 later fix of the control logic can be made in the metal and via layers alone (`doc/spares.rst`).
+Release 1.6, `fre_eco2`, is the first such fix: STATUS bit 3 shows the pairs held at the pair ports,
+built from eleven spares with only M2 to M6 and V1 to V5 changed (`doc/eco2.rst`).
 
-![Routed fre, release 1.3, run r8](doc/figures/fre_eco1_final.png)
+![Routed fre, release 1.6, run r15](doc/figures/fre_eco2_final.png)
 
-Release 1.3's routed layout, signal and clock wires shown (run r8), drawn by `make ECO=eco1 figures`.
+Release 1.6's routed layout, signal and clock wires shown (run r15), drawn by `make ECO=eco2 figures`.
 
 ## Targets and results
 
-Each column is one part and names the run that measured it. Release 1.2's figures are in run r7's
-record, and `runs/runs.rst` lists every run with a record of each one that decided something. The
+Each column is one part in use and names the run that measured it, and `runs/runs.rst` lists every
+run with a record of each one that decided something. The
 grade's targets are release 1.3's with the core clock at 1.25 GHz, and the port delays outside the
 block stay in absolute time. SRAM figures rest on the register file's typical-only view and are
 estimates.
 
-| Target | Specification | Release 1.3 (r8) | Grade 1g25, release 1.4 (r12) | Spares, release 1.5 (r14) |
-|---|---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV (grade: 1.25 GHz) | setup +20.0 ps at SS | setup +15.2 ps at SS | setup +19.9 ps at SS |
-| Configuration clock | 250 MHz, asynchronous | met | met | met |
-| Hold at SS and FF | 8 ps uncertainty | +3.4 ps at FF, +15.0 ps at SS | +3.7 ps at FF, +9.7 ps at SS | +3.4 ps at FF, +14.9 ps at SS |
-| Scan shift | 100 MHz, 16 chains | setup +7,382 ps at SS, all chains shift | setup +7,420 ps at SS, all chains shift | setup +7,382 ps at SS, all chains shift |
-| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | pass, port skew 11.1 ps | pass, port skew 12.5 ps | pass, port skew 11.1 ps |
-| Register port | CTRL.enable resets to 0, STATUS bit 2 shows the applied enable | directed checks pass | directed checks pass at 0.8 ns | release 1.3's bench and sources |
-| Sustained throughput | at least 1.6 pairs per cycle | 1.809 | 1.809 at 0.8 ns | 1.809 |
-| Flush and commit | full box in 128 cycles plus latency, commit within 8 cycles | 128 flits on consecutive cycles, commit at E7 | `fullflush` and the assertions pass at 0.8 ns | as release 1.3 |
-| Utilization | 56% in a rectangle of about 3:2 | 55.8% of a 117.504 x 172.8 um die | 55.7% of the same die | 56.2% of the same die |
-| Cells | at most 100,000 | 46,032 placed, 8,268.8 um2 | 47,183 placed, 8,260.4 um2 | 46,692 placed, 8,344.3 um2, of them 660 spares (75.5 um2) |
-| SLVT share | at most 32% of cells | 3.3% | 0.6% | 3.4% |
-| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.40% (9.8 mV) at 83.4 mW | 1.52% (10.6 mV) at 91.3 mW | 1.40% (9.8 mV) at 83.4 mW |
-| DRC, LVS, equivalence | clean, proved, every crossing listed | no DRC marker beyond a stock block's, LVS and equivalence pass, 261 crossings pass | no DRC marker beyond a stock block's, LVS and equivalence pass, 261 crossings pass | the same, with the spares in the netlist |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 28 of 30 and 20 of 20 | 100% and 100%, 28 of 30 and 20 of 20 | 100% and 100%, 28 of 30 and 20 of 20 |
-| Hand-off | views that a top can place four times | LEF byte for byte release 1.2's, trial placement passes | LEF byte for byte release 1.3's, trial placement passes | LEF byte for byte release 1.3's, trial placement passes; no wire of release 1.3 moved |
+| Target | Specification | Release 1.6 (r15) | Grade 1g25, release 1.4 (r12) |
+|---|---|---|---|
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV (grade: 1.25 GHz) | setup +20.0 ps at SS | setup +15.2 ps at SS |
+| Configuration clock | 250 MHz, asynchronous | met | met |
+| Hold at SS and FF | 8 ps uncertainty | +3.4 ps at FF, +14.9 ps at SS | +3.7 ps at FF, +9.7 ps at SS |
+| Scan shift | 100 MHz, 16 chains | setup +7,317 ps at SS, all chains shift | setup +7,420 ps at SS, all chains shift |
+| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | pass, port skew 11.1 ps | pass, port skew 12.5 ps |
+| Register port | CTRL.enable resets to 0, STATUS bit 2 shows the applied enable; bit 3 the held pairs (release 1.6) | directed checks pass, with bit 3's sequence and its bad case | directed checks pass at 0.8 ns; no bit 3 |
+| Sustained throughput | at least 1.6 pairs per cycle | 1.809 | 1.809 at 0.8 ns |
+| Flush and commit | full box in 128 cycles plus latency, commit within 8 cycles | 128 flits on consecutive cycles, commit at E7 | `fullflush` and the assertions pass at 0.8 ns |
+| Utilization | 56% in a rectangle of about 3:2 | 56.2% of a 117.504 x 172.8 um die | 55.7% of the same die |
+| Cells | at most 100,000 | 46,692 placed, 8,344.3 um2, of them 660 spares (11 used) | 47,183 placed, 8,260.4 um2 |
+| SLVT share | at most 32% of cells | 3.4% | 0.6% |
+| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.40% (9.8 mV) at 83.4 mW | 1.52% (10.6 mV) at 91.3 mW |
+| DRC, LVS, equivalence | clean, proved, every crossing listed | no DRC marker beyond a stock block's, LVS and equivalence pass, 262 crossings pass | no DRC marker beyond a stock block's, LVS and equivalence pass, 261 crossings pass |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 28 of 30 and 20 of 20 | 100% and 100%, 28 of 30 and 20 of 20 |
+| Hand-off | views that a top can place four times | LEF byte for byte release 1.3's, trial placement passes; only M2 to M6 and V1 to V5 changed from release 1.5 | LEF byte for byte release 1.3's, trial placement passes |
+
+Releases 1.2, 1.3 and 1.5 stay as released; their figures are in runs r7, r8 and r14 and in the
+release notes.
 
 ## Building and testing
 
@@ -52,8 +57,9 @@ matches nothing, an illegal placement or a broken supply net), the equivalence p
 netlist against the RTL, `signoff run --early` on the placed design, and the floorplan and scan
 check (`scripts/check_floorplan.tcl`) with its bad case, which must fail, and the scan shift and
 four-state reset checks on the placed netlist. It then applies ECO 1's patches to a copy of the
-sources and runs `fre_eco1`'s lock, design, bench, coverage and mutant checks on it, and it runs the
-grade's and the spares' lock and design checks. Release 1.5 reads release 1.3's sources, so CI
+sources and runs `fre_eco1`'s lock, design, bench, coverage and mutant checks on it, does the same
+for `fre_eco2` with ECO 1's and ECO 2's patches, and it runs the grade's and the spares' lock and
+design checks. Release 1.5 reads release 1.3's sources, so CI
 compares its copy of them with `fre_eco1`'s and runs its bench, coverage and mutant checks only
 where they differ; they are equal today.
 
@@ -73,15 +79,19 @@ final DEF, which make builds first. `make SPARES=1 TARGET` builds release 1.5 in
 from release 1.3's final database, which make builds first: `make SPARES=1 spares` places and ties
 the spare cells (`flow/spares.tcl`, `flow/spare_settings.tcl`), and the ECO stage, which may change no
 cell there, only times the layout. `make SPARES=1 measure` counts the spares and the largest distance
-from a standard cell to each kind, and `make SPARES=1 figures` draws their map. `make signoff` signs
-off `fre`, `fre_eco1`, `fre_1g25` and then `fre_spare`, each with its own checks, and fails if any
-fails.
+from a standard cell to each kind, and `make SPARES=1 figures` draws their map. `make ECO=eco2
+TARGET` builds release 1.6 in `build/fre_eco2/` from release 1.5's final database: `make ECO=eco2
+patch` finds the nets of the delta `eco/eco2_delta.txt` by query and makes the change with release
+1.5's spares (`flow/metal_eco.tcl`), and the hand-off lists the masks that changed. `make signoff`
+signs off `fre`, `fre_eco1`, `fre_1g25`, `fre_spare` and then `fre_eco2`, each with its own checks,
+and fails if any fails.
 
 The project needs make, Python 3, Tcl and the installed `signoff` command, which is its sign-off.
 Only SIGNOFF PASS from `signoff run signoff/fre.toml` (release 1.2),
 `signoff run signoff/fre_eco1.toml` (release 1.3, after `make ECO=eco1 final handoff`) and
 `signoff run signoff/fre_1g25.toml` (the grade, after `make GRADE=1g25 final handoff`) and
-`signoff run signoff/fre_spare.toml` (release 1.5, after `make SPARES=1 final handoff`) signs the
+`signoff run signoff/fre_spare.toml` (release 1.5, after `make SPARES=1 final handoff`) and
+`signoff run signoff/fre_eco2.toml` (release 1.6, after `make ECO=eco2 final handoff`) signs the
 design off. The synthesis, layout, simulation and equivalence tools, their versions and which step
 each runs are in `tools/README.rst`, and nothing outside `tools/` names them. The ASAP7 platform is
 read in place from `$FLOW_HOME/platforms/asap7`.
@@ -100,15 +110,21 @@ its history.
 | 1.3 | 87aa74e | `fre_eco1` (`make ECO=eco1`) | ECO 1 in release 1.2's layout, CTRL.enable resetting to 0 and STATUS bit 2 | r8 |
 | 1.4 | 5c0d4c2 | `fre_1g25` (`make GRADE=1g25`) | speed grade of release 1.3 at 1.25 GHz, pin for pin | r12 |
 | 1.5 | 29c76f7 | `fre_spare` (`make SPARES=1`) | release 1.3's layout with 660 spare cells for metal-only changes | r14 |
+| 1.6 | see run r15 | `fre_eco2` (`make ECO=eco2`) | ECO 2 in release 1.5's metal: STATUS bit 3 shows the pairs held at the pair ports | r15 |
 
 ## What is open
 
+Release 1.6 (the plan of ECO 2, section What stays open):
+
+- The grade has no bit 3, so software on a node that mixes the parts keeps to the older rule on the grade.
+- Bit 3 can stay 1 while a held pair waits for a box that the other port has not closed; the host must then run the ports again or reset the core.
+- The review of the plan came after the stage's first runs, not before the first layout run (run r15).
+
 Release 1.5 (the spare-cell plan, section What stays open):
 
-- No metal-only change has been built on it yet, so the method of the plan is untried.
 - One endpoint, the compactor's `g_store[3]` clock-gate enable from `pkt_ready` (20.0 ps at SS), can take no spare.
 - A group repairs the hold of one to three endpoints, so a hold repair across a bus is not a metal-only change.
-- Sign-off counts 627 added cells for the 660 spares, and its report does not say which it leaves out.
+- Its hand-off netlist writes the 33 tie-high spares without pins and leaves out the decap cells, which a top's LVS would find; release 1.6 adds a netlist for LVS (the release notes, Release 1.6).
 
 The speed grade (the plan of the grade, section What stays open):
 
