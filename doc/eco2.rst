@@ -101,7 +101,7 @@ Method
 
 The change is a metal-only one: every cell of the delta is a spare cell of
 release 1.5 that the change connects, chosen by query, and only signal wires
-and vias change (doc/spares.rst, A metal-only change).
+and vias change (the spare-cell plan, section A metal-only change).
 
 1. **Sources.** ``eco/eco2_rtl.patch``, ``eco/eco2_spec.patch`` and
    ``eco/eco2_bench.patch`` apply after ECO 1's three patches to a copy of the

@@ -5,7 +5,8 @@ The repository holds no tags, so every release is named by its commit. A
 clone of a release still rebuilds it, and its final DEF from ``make final``
 (``make ECO=eco1 final`` for release 1.3) is byte for byte that of its
 release run. Run r14 checked this again for releases 1.0 to 1.4 in fresh
-clones of their commits, on a new machine.
+clones of their commits, on a new machine, and run r15 for releases 1.2 to
+1.5 at release 1.6's commit.
 
 Release 1.6
 -----------
@@ -20,11 +21,16 @@ only signal wires and vias on M2 to M6 and V1 to V5 change, 28 nets are
 routed again, and the abstract is byte for byte release 1.3's (the plan of
 ECO 2). The speed grade gets no bit 3; its STATUS bit 3 reads 0.
 
-Run r15 is its layout. Its sign-off on the main build ended in ``SIGNOFF
-PASS fre_eco2: 29 passed`` with lock, frozen, goals and the new crossing
-compared, ``equiv`` and ``rtl`` proving the layout equal to the patched
-synthesis and RTL, and the record written; the project's own checks passed,
-each bad case failing.
+Release 1.6 is commit 824958a, and run r15 is its layout. Its sign-off on
+the main build ended in ``SIGNOFF PASS fre_eco2: 29 passed`` with lock,
+frozen, goals and the new crossing compared, ``equiv`` and ``rtl`` proving
+the layout equal to the patched synthesis and RTL, and the record written;
+the project's own checks passed, each bad case failing. In a fresh clone of
+it, ``make signoff`` ended in ``SIGNOFF PASS`` for ``fre``, ``fre_eco1``,
+``fre_1g25``, ``fre_spare`` and ``fre_eco2`` (30 passed each) in 10,608 s,
+with the final DEFs of releases 1.2 to 1.5 byte for byte as released, and
+``signoff run --release`` then passed on ``fre_eco2`` with 30 checks (run
+r15's record, section Release run).
 
 It adds:
 

@@ -183,3 +183,52 @@ moved by one site in a copy, fails on the base layers.
    * - stage run time
      - 85 s (insertion, 8 attempts)
      - about 2 minutes (2 attempts)
+
+
+CI
+--
+
+``make ci`` now also runs ``fre_eco2``'s lock, design, bench, coverage and
+mutant checks, since its sources differ from ``fre_eco1``'s. ``.ci/run`` on a
+clean clone of a563dee with an empty ``HOME`` passed in 1,595 s while a whole
+sign-off of ``fre_eco2`` ran beside it on the same machine; ``fre_eco2``'s
+bench checks took 300 s of that, ``fre_eco1``'s 280 s. The time without load
+was not measured; run r14 measured 849 s without ``fre_eco2``'s checks. Every
+function check runs in CI; the commits after a563dee change only documents,
+records and figures.
+
+Release run
+-----------
+
+Release commit 824958a, in a fresh clone with an empty build folder and the
+locked files beside it, ``make signoff SIGNOFF_JOBS=8 THREADS=8`` built and
+signed off every configuration and exited 0 after 10,608 s::
+
+  SIGNOFF PASS fre: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fre_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with lock, frozen, goals and record compared for each, every own check
+passing and every bad case failing. The final DEFs of the clone equal the
+released ones byte for byte: release 1.2 1ff9c9a7, 1.3 e5036449, 1.4
+e8cf7719, 1.5 5fa75fed (MD5, first eight digits), and release 1.6's
+da2152d1 equals the main build's. ``fre.lef`` of release 1.6 equals release
+1.3's. Releases 1.0 and 1.1 were rebuilt byte for byte from their own
+commits on this machine in run r14, earlier the same day; they were not
+rebuilt again.
+
+Then, in the same clone, ``signoff run signoff/fre_eco2.toml --release``
+(``--out build/signoff/fre_eco2_release``)::
+
+  SIGNOFF PASS fre_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 2,099 s, and beside it, as a run of its own since ``--record`` cannot run
+with ``--release``, ``signoff run signoff/fre_eco2.toml --record``::
+
+  SIGNOFF PASS fre_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+in 1,909 s, with 14 figures written and ``runs/signoff.csv`` unchanged from
+the committed rows.
+

@@ -8,9 +8,9 @@ while the other box goes on accumulating. A register port on its own 250 MHz clo
 IDs, box sizes, tile counts and counters. The node places four copies of the macro. Release 1.4 adds
 a faster bin, the speed grade `fre_1g25`, with the core clock at 1.25 GHz and the same pins. Release
 1.5, `fre_spare`, is release 1.3's layout with 33 groups of spare cells in its free sites, so that a
-later fix of the control logic can be made in the metal and via layers alone (`doc/spares.rst`).
+later fix of the control logic can be made in the metal and via layers alone (the spare-cell plan).
 Release 1.6, `fre_eco2`, is the first such fix: STATUS bit 3 shows the pairs held at the pair ports,
-built from eleven spares with only M2 to M6 and V1 to V5 changed (`doc/eco2.rst`).
+built from eleven spares with only M2 to M6 and V1 to V5 changed (the plan of ECO 2).
 
 ![Routed fre, release 1.6, run r15](doc/figures/fre_eco2_final.png)
 
@@ -99,8 +99,8 @@ read in place from `$FLOW_HOME/platforms/asap7`.
 ## Releases
 
 The repository holds no tags, so each release is named by its commit. A clone of a release rebuilds
-its final DEF byte for byte (checked again for every release in run r14), and the release notes give
-its history.
+its final DEF byte for byte (checked for every release in run r14, and for releases 1.2 to 1.6 at
+release 1.6's commit in run r15), and the release notes give its history.
 
 | Release | Commit | Configuration | What it is | Run |
 |---|---|---|---|---|
@@ -110,7 +110,7 @@ its history.
 | 1.3 | 87aa74e | `fre_eco1` (`make ECO=eco1`) | ECO 1 in release 1.2's layout, CTRL.enable resetting to 0 and STATUS bit 2 | r8 |
 | 1.4 | 5c0d4c2 | `fre_1g25` (`make GRADE=1g25`) | speed grade of release 1.3 at 1.25 GHz, pin for pin | r12 |
 | 1.5 | 29c76f7 | `fre_spare` (`make SPARES=1`) | release 1.3's layout with 660 spare cells for metal-only changes | r14 |
-| 1.6 | see run r15 | `fre_eco2` (`make ECO=eco2`) | ECO 2 in release 1.5's metal: STATUS bit 3 shows the pairs held at the pair ports | r15 |
+| 1.6 | 824958a | `fre_eco2` (`make ECO=eco2`) | ECO 2 in release 1.5's metal: STATUS bit 3 shows the pairs held at the pair ports | r15 |
 
 ## What is open
 
