@@ -350,3 +350,10 @@ What stays open
 - Bit 3 can stay 1 while a held pair waits for a box that its port has
   closed and the other port has not: the host must then enable the ports
   again or reset the core (the specification says so).
+- Two of the 30 mutants in the bench check's draw on the patched copy
+  survive: clock-pin inversions of the bank queue's and the SRAM model's
+  clocks, the two that survive ECO 1's draw too. No mutant of the draw fell
+  in the new logic; ten made by hand there (the source stuck, one port alone,
+  AND for OR, the read bit wrong) each fail a run of the bench.
+- The order of work: the independent reading came after the stage's first
+  runs (Review, above).

@@ -193,9 +193,13 @@ mutant checks, since its sources differ from ``fre_eco1``'s. ``.ci/run`` on a
 clean clone of a563dee with an empty ``HOME`` passed in 1,595 s while a whole
 sign-off of ``fre_eco2`` ran beside it on the same machine; ``fre_eco2``'s
 bench checks took 300 s of that, ``fre_eco1``'s 280 s. The time without load
-was not measured; run r14 measured 849 s without ``fre_eco2``'s checks. Every
-function check runs in CI; the commits after a563dee change only documents,
-records and figures.
+was measured on the record commit d3d80db: ``.ci/run`` on a clean clone with
+an empty ``HOME`` passed in 1,488 s, with nothing else running; the bench
+checks took 426 s for ``fre``, 254 s for ``fre_eco1`` and 280 s for
+``fre_eco2``. That is about 5 minutes over the 20 minutes that CI should
+hold (run r14 measured 849 s without ``fre_eco2``'s checks). Every function
+check still runs in CI; none has been moved to ``make signoff`` alone yet,
+and this stays open.
 
 Release run
 -----------

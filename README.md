@@ -119,6 +119,8 @@ Release 1.6 (the plan of ECO 2, section What stays open):
 - The grade has no bit 3, so software on a node that mixes the parts keeps to the older rule on the grade.
 - Bit 3 can stay 1 while a held pair waits for a box that the other port has not closed; the host must then run the ports again or reset the core.
 - The review of the plan came after the stage's first runs, not before the first layout run (run r15).
+- Two of the 30 mutants in ECO 2's draw survive, clock-pin inversions of the bank queue and the SRAM model, as in ECO 1's.
+- `make ci` took 1,488 s with `fre_eco2`'s bench checks (280 s), about 5 minutes over the 20 minutes it should hold (run r15).
 
 Release 1.5 (the spare-cell plan, section What stays open):
 
