@@ -252,10 +252,8 @@ What stays open
   synchronizer's stated two or three edges, since neither can be seen at
   the pins. It arranges the configuration-reset run so that no box opens in
   the window that design review R29 describes.
-- **Writes during a core reset.** The specification bounds no write of CTRL
-  made during a core reset, since the push that follows it waits for the
-  push in flight, so the bench leaves those cases untested and no run makes
-  such a write.
+- **Writes during a core reset.** The bench leaves writes of CTRL made
+  during a core reset untested, and no run makes such a write.
 - **Clock leaves.** Four leaf clock nets were routed again, two with new
   flops and two that gave way, and the mean ``cfg_clk`` insertion delay
   moved by 0.8 ps at SS. The clock nets above the leaves kept their wires.

@@ -231,7 +231,8 @@ writes and a configuration reset affect only the next opening.
 Each port keeps a note of the boxes that its current tile has referenced, in
 any slot and in range or not. When a pair with ``prN_tile_end`` high is
 admitted, the port's tile count of every box in the note, including the boxes
-of this pair, goes up by one, and the note is cleared. Port p has closed box b
+of this pair, goes up by one, and the note is cleared. A box in the note that
+has flushed since is left out. Port p has closed box b
 when that count reaches the sampled TILE_COUNT_Pp_Bb. A port whose sampled
 count is 0 has closed the box from the moment it opens.
 
@@ -413,7 +414,9 @@ returns each bit as it was two or three ``cfg_clk`` cycles earlier, and bits
 that change together may be seen in different reads.
 
 The counters are 32 bits wide and wrap. They count only while the core is out
-of reset and are cleared by a core reset alone. A counter read takes a
+of reset and are cleared by a core reset alone. A counter includes an event
+from the ``clk`` edge after it, and counts from the ``clk`` cycle that begins
+at the release of the core's synchronized reset. A counter read takes a
 snapshot of the counter in the core when the core sees the request. The
 request reaches the core after ``csr_req`` rises, and the snapshot is taken at
 least two ``cfg_clk`` periods before ``csr_ack`` rises.

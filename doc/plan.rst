@@ -750,8 +750,12 @@ rounds of a few thousand pairs, depth 5 falls below 1.6 and depth 6 stays above
 it (1.63 at 4,000 pairs). ``QUEUE_DEPTH`` is set after the first synthesis to
 the depth whose size comes nearest the estimate among the depths whose
 sustained figure with flushes, measured by the testbench, is at least 1.6.
-The trial synthesis and the workload run at each depth (run s3) gave these
-figures with flushes.
+In the testbench's workload run, both ports offer a pair every cycle, in
+tiles of 400 pairs within one box with atom indices drawn at random, four
+tiles a port for each round and four rounds of each box. The rounds of the
+two boxes are staggered so that one flushes while the other accumulates, and
+``pkt_ready`` is high. The trial synthesis and the workload run at each depth
+(run s3) gave these figures with flushes.
 
 .. list-table::
    :header-rows: 1

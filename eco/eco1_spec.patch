@@ -18,7 +18,7 @@
  
  A pair gives two updates. Update i adds the force to atom ``slot_i`` and
  update j adds the negated force to atom ``slot_j``. Bits 1:0 of the atom index
-@@ -327,14 +330,18 @@
+@@ -328,14 +331,18 @@
     * - 0x00
       - CTRL
       - RW
@@ -39,7 +39,7 @@
         [4] box 0 open, [5] box 0 closed by port 0, [6] box 0 closed by port 1,
         [7] box 0 flushing,
         [8] box 1 open, [9] box 1 closed by port 0, [10] box 1 closed by port 1,
-@@ -412,6 +419,28 @@
+@@ -413,6 +420,28 @@
  returns each bit as it was two or three ``cfg_clk`` cycles earlier, and bits
  that change together may be seen in different reads.
  
@@ -66,9 +66,9 @@
 +such pair opens it first.
 +
  The counters are 32 bits wide and wrap. They count only while the core is out
- of reset and are cleared by a core reset alone. A counter read takes a
- snapshot of the counter in the core when the core sees the request. The
-@@ -426,7 +455,16 @@
+ of reset and are cleared by a core reset alone. A counter includes an event
+ from the ``clk`` edge after it, and counts from the ``clk`` cycle that begins
+@@ -429,7 +458,18 @@
  writes during one push give one more push. The core's copy holds the values
  of a register write no later than 32 ``cfg_clk`` cycles after the write's
  ``csr_ack`` rises, and after either reset pin rises the core holds a bundle
@@ -82,11 +82,13 @@
 +cycle plus three ``clk`` cycles after it rises. A push that starts while the
 +core is in reset waits for the reset to end, and the core then loads the
 +values that the push carries, which can be older than a write made during the
-+reset. A second push with the latest values follows.
++reset. A second push with the latest values follows. A write made during a
++core reset is in the core's copy no later than 32 ``cfg_clk`` cycles after the
++later of its ``csr_ack`` rising and ``rst_n`` rising.
  
  
  Latencies
-@@ -466,8 +504,21 @@
+@@ -469,8 +509,21 @@
       - Configuration reset alone
     * - ``prN_ready``
       - low from the edge at which the core takes its reset values until the
@@ -110,7 +112,7 @@
     * - ``pkt_valid``
       - low over the same span, even with a flit not yet taken
       - unchanged
-@@ -489,9 +540,10 @@
+@@ -492,9 +545,10 @@
       - unchanged
     * - configuration registers
       - unchanged, and pushed to the core once it leaves reset
@@ -123,7 +125,7 @@
       - ``csr_ack`` and ``csr_rdata`` low until the reset ends
  
  A pair taken after ``rst_n`` falls but before the core takes its reset values
-@@ -500,6 +552,23 @@
+@@ -503,6 +557,23 @@
  STALL_CYCLES, which counts the cycles in which a port is offered a pair before
  the bundle has loaded.
  
@@ -147,7 +149,7 @@
  After a core reset alone, with CTRL.enable written to 1 at least 32
  ``cfg_clk`` cycles before ``rst_n`` falls and left alone until the ports are
  ready, both ``prN_ready`` rise no sooner than three ``clk`` cycles after
-@@ -541,8 +610,8 @@
+@@ -544,8 +615,8 @@
         sampled values, and the new values apply from its next opening. A box
         opening while the push is under way samples the copy that the core
         holds in that cycle, so the host should change a box's registers while
@@ -158,7 +160,7 @@
     * - A register write while a bundle push is in flight
       - The push in flight carries the old values and a second push follows
         with the new ones.
-@@ -555,6 +624,39 @@
+@@ -558,6 +629,39 @@
     * - A configuration reset during an access
       - ``csr_ack`` falls with the reset. If ``csr_req`` is still high when
         the reset ends, the access is done again.

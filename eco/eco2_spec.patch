@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -342,6 +342,8 @@
+@@ -343,6 +343,8 @@
         [2] enable applied: the core holds a bundle loaded since its last
         reset with CTRL.enable set, so the enable term of both ``prN_ready``
         is 1,
@@ -9,7 +9,7 @@
         [4] box 0 open, [5] box 0 closed by port 0, [6] box 0 closed by port 1,
         [7] box 0 flushing,
         [8] box 1 open, [9] box 1 closed by port 0, [10] box 1 closed by port 1,
-@@ -437,9 +439,53 @@
+@@ -438,9 +440,53 @@
  pairs a port that were taken before ``prN_ready`` fell, and more while they
  wait for a closed box's flush, can still be admitted after bit 2 reads 0.
  Such a pair can open an idle box, which then samples the core's copy of the
@@ -65,8 +65,8 @@
 +drops the held pairs.
  
  The counters are 32 bits wide and wrap. They count only while the core is out
- of reset and are cleared by a core reset alone. A counter read takes a
-@@ -519,6 +565,19 @@
+ of reset and are cleared by a core reset alone. A counter includes an event
+@@ -524,6 +570,19 @@
         before, until the core holds the reset values; 0 in every read whose
         ``csr_ack`` rises 36 or more ``cfg_clk`` cycles after ``cfg_rst_n``
         rises, until the host writes CTRL.enable = 1
@@ -86,7 +86,7 @@
     * - ``pkt_valid``
       - low over the same span, even with a flit not yet taken
       - unchanged
-@@ -542,8 +601,8 @@
+@@ -547,8 +606,8 @@
       - unchanged, and pushed to the core once it leaves reset
       - reset values (CTRL.enable 0), then pushed to the core
     * - register port
@@ -97,7 +97,7 @@
       - ``csr_ack`` and ``csr_rdata`` low until the reset ends
  
  A pair taken after ``rst_n`` falls but before the core takes its reset values
-@@ -654,9 +713,37 @@
+@@ -659,9 +718,37 @@
         than that can reach the core only after the push that was in flight,
         which may open the ports for a few cycles after the reset.
     * - STATUS read during a core reset
