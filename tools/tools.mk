@@ -7,7 +7,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>&1)
 # SYNTHESIS
 
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH = $(GRADE_ENV) SYNTH_TOP='$(TOP)' \
+SYNTH = $(RUN_ENV) SYNTH_TOP='$(TOP)' \
         SYNTH_OUT='$(SYNTH_DIR)' \
         SYNTH_LIBS='$(LIB_FILES)' \
         SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
@@ -24,7 +24,7 @@ SYNTH = $(GRADE_ENV) SYNTH_TOP='$(TOP)' \
 
 # The flow's stages source the hooks, which hold the options of laypnr's own that they use.
 LAYOUT_HOOKS := tools/layout_hooks.tcl
-LAYOUT = $(GRADE_ENV) FRE_LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT = $(RUN_ENV) FRE_LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # EQUIVALENCE
 
