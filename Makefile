@@ -22,37 +22,48 @@ SCAN_ENABLE_PORT := scan_en
 SCAN_OUT_PORT := scan_out
 DESIGN_JSON := design.json
 
-# FUNCTIONAL ECOS
-# An ECO builds in a folder of its own, from the release's final layout and a patched copy of the sources that
-# its make include describes: make ECO=eco1 TARGET. Without ECO, make builds the release.
+# ECOS
+# An ECO builds in a folder of its own from a patched copy of the sources that its make include describes: make
+# ECO=eco1 TARGET. Without ECO, make builds release 1.2. ECO 1 patches the RTL into release 1.2's layout and ECO 2
+# is a metal-only change of release 1.5's with its spares; ECO 3 (ECO_NEW_RUN) is laid out anew from synthesis.
 RELEASE_BUILD := build/$(TOP)
-# ECO 1 changes the RTL of release 1.2's layout; ECO 2 is a metal-only change of release 1.5's, with its spares.
 FUNCTIONAL_ECOS := eco1
 METAL_ECOS := eco2
-ECOS := $(FUNCTIONAL_ECOS) $(METAL_ECOS)
+NEW_RUN_ECOS := eco3
+ECOS := $(FUNCTIONAL_ECOS) $(METAL_ECOS) $(NEW_RUN_ECOS)
 ECO :=
 ECO_METAL :=
 ECO_METAL_BASE_BUILD :=
+ECO_NEW_RUN :=
+RUN_ENV :=
+RUN_SETTINGS :=
+RUN_FILES :=
 ifneq ($(ECO),)
 include eco/$(ECO).mk
 endif
 
 # SPEED GRADES
 # A speed grade is a new implementation of a release's function at another core period, built from synthesis in a
-# folder of its own: make GRADE=1g25 TARGET. Its make include sets the period, the source copy and its settings;
-# GRADE_ENV carries the period and the settings file to synthesis and the layout tool, which read the constraints.
+# folder of its own: make GRADE=1g25 TARGET. Its make include sets the period, the source copy and its settings.
+# RUN_ENV carries a new run's period and settings file to synthesis and the layout tool, which read the
+# constraints.
 GRADES := 1g25
 GRADE :=
-GRADE_ENV :=
-GRADE_SETTINGS :=
-GRADE_FILES :=
 GRADE_DONT_USE :=
-GRADE_PIN_DEF :=
 GRADE_LEAKAGE :=
 ECO_SOURCE_OPTIONS :=
 ifneq ($(GRADE),)
 include grade/$(GRADE).mk
 endif
+
+# The parts in use, which make signoff signs off.
+PARTS := ECO=eco3 GRADE=1g25
+
+# A new run takes its pins, their order, the outline and the M8 and M9 supply wires from the pin reference of
+# release 1.3 (make pin-reference writes it from that release's final layout).
+PIN_REFERENCE := $(if $(ECO_NEW_RUN)$(GRADE),constraints/fre_pins.def)
+# An ECO that changes a released layout, rather than one built anew.
+LAYOUT_ECO := $(if $(ECO_NEW_RUN),,$(ECO))
 
 # SPARE CELLS
 # Release 1.5 places groups of spare cells into release 1.3's routed layout in a folder of its own: make SPARES=1
@@ -110,7 +121,7 @@ logged = start=$$(date +%s); \
 sdc_matched = if grep -E "not found\.|does nothing" $(1); then echo "a constraint matches nothing, see $(1)"; exit 1; fi
 
 # $(call flow_sources,SCRIPT): the stage script and the flow files that it sources.
-flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1))) $(GRADE_FILES)
+flow_sources = $(1) $(addprefix flow/,$(shell sed -n 's|^ *source \$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1))) $(RUN_FILES)
 
 .PHONY: synth floorplan slices place cts global_route route eco final handoff equiv early check own bench ci signoff picture figures clean FORCE
 
@@ -145,7 +156,7 @@ endif
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_IMPLEMENT) $(SYNTH_SCRIPT) \
-	    --text '$(SYNTH_VERSION) | $(PARAMETERS) | $(LIB_FILES) | $(SYNTH_DONT_USE) | $(SYNTH_FIGURES)$(if $(GRADE_ENV), | $(GRADE_ENV))'
+	    --text '$(SYNTH_VERSION) | $(PARAMETERS) | $(LIB_FILES) | $(SYNTH_DONT_USE) | $(SYNTH_FIGURES)$(if $(RUN_ENV), | $(RUN_ENV))'
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis: $(TOP)"
@@ -163,8 +174,8 @@ FLOORPLAN_INPUTS := $(call flow_sources,flow/floorplan.tcl)
 
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(GRADE_PIN_DEF) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_IMPLEMENT) $(FLOORPLAN_INPUTS) $(GRADE_PIN_DEF) --text '$(LAYOUT_VERSION)'
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_IMPLEMENT) $(FLOORPLAN_INPUTS) $(PIN_REFERENCE) --text '$(LAYOUT_VERSION)'
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	@echo "floorplan"
@@ -274,7 +285,7 @@ PATCH_INPUTS := $(call flow_sources,flow/functional_patch.tcl)
 
 .PHONY: release patch
 
-ifneq ($(ECO),)
+ifneq ($(LAYOUT_ECO),)
 ifeq ($(ECO_METAL),)
 release:
 	@$(MAKE) --no-print-directory ECO= BUILD=$(RELEASE_BUILD) final
@@ -401,7 +412,7 @@ endif
 # Timing repair on the routed design with extracted parasitics; when nothing misses, it passes the routed
 # database on unchanged. In an ECO's build it repairs the patched database. A copy keeps its input's date, so the
 # results are touched to stay newer than the stamp.
-ECO_INPUT := $(if $(SPARES),$(SPARES_DB),$(if $(ECO),$(PATCH_DB),$(ROUTE_DB)))
+ECO_INPUT := $(if $(SPARES),$(SPARES_DB),$(if $(LAYOUT_ECO),$(PATCH_DB),$(ROUTE_DB)))
 ECO_DIR := $(BUILD)/eco
 ECO_DB := $(ECO_DIR)/$(TOP)_eco.odb
 ECO_SPEF := $(ECO_DIR)/$(TOP)_eco.spef
@@ -613,21 +624,21 @@ check: $(PLACE_DEF) $(SLICES_DB)
 # each followed by its bad case, which must fail. OWN_NETLIST is the placed netlist in CI, with the chains of
 # placement, and the final one at sign-off, with the chains as the clock tree stage reordered them.
 OWN_DIR := $(if $(ECO)$(GRADE)$(SPARES),$(BUILD)/own_checks,build/own_checks)
-OWN_NETLIST := $(if $(ECO)$(SPARES),$(FINAL_NETLIST),$(PLACE_NETLIST))
-SCAN_CHAINS := $(if $(SPARES),$(SPARES_BASE_CHAINS),$(if $(ECO),$(PATCH_CHAINS),$(PLACE_CHAINS)))
+OWN_NETLIST := $(if $(LAYOUT_ECO)$(SPARES),$(FINAL_NETLIST),$(PLACE_NETLIST))
+SCAN_CHAINS := $(if $(SPARES),$(SPARES_BASE_CHAINS),$(if $(LAYOUT_ECO),$(PATCH_CHAINS),$(PLACE_CHAINS)))
 CONES_CASE := tests/cases/eco_cones_read_bit.patch
-FINAL_CHAINS := $(if $(SPARES),$(SPARES_BASE_CHAINS),$(if $(ECO),$(PATCH_CHAINS),$(CTS_DIR)/scan_chains.txt))
+FINAL_CHAINS := $(if $(SPARES),$(SPARES_BASE_CHAINS),$(if $(LAYOUT_ECO),$(PATCH_CHAINS),$(CTS_DIR)/scan_chains.txt))
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator '$(SIM_FOUR_STATE)' --chains $(SCAN_CHAINS)
 RESET_X = python3 scripts/reset_x.py --simulator '$(SIM_FOUR_STATE)' --design $(DESIGN_JSON)
 
-own: $(OWN_NETLIST) $(if $(ECO)$(SPARES),,$(PLACE_DB)) $(if $(ECO_SOURCE),$(DESIGN_JSON))
+own: $(OWN_NETLIST) $(if $(LAYOUT_ECO)$(SPARES),,$(PLACE_DB)) $(if $(ECO_SOURCE),$(DESIGN_JSON))
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_shift
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_swapped_si --case tests/cases/scan_swapped_si.txt
 	$(SCAN_SHIFT) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan_chain_short --case tests/cases/scan_chain_short.txt
 	$(RESET_X) --rtl --out $(OWN_DIR)/reset_rtl
 	$(RESET_X) --netlist $(OWN_NETLIST) --out $(OWN_DIR)/reset_netlist
 	$(RESET_X) --rtl --case tests/cases/reset_x_fifo_count_no_reset.patch --out $(OWN_DIR)/reset_rtl_case
-ifneq ($(ECO),)
+ifneq ($(LAYOUT_ECO),)
 ifeq ($(ECO_METAL),)
 	@echo "cone search on a bad case ($(notdir $(CONES_CASE))), which must list u_csr.csr_rdata_reg[5]:"
 	@$(MAKE) --no-print-directory ECO=$(ECO) BUILD=$(OWN_DIR)/cones_case ECO_PATCHES='$(ECO_RTL_PATCH) $(CONES_CASE)' \
@@ -646,6 +657,11 @@ else
 	    --plusargs '$(METAL_BENCH_CASE)' --expect 'still held after the read taken as final' --out $(OWN_DIR)/bench_case
 endif
 endif
+ifneq ($(ECO_NEW_RUN),)
+	$(RESET_X) --rtl --case $(HELD_RESET_CASE) --out $(OWN_DIR)/reset_rtl_read_case
+	python3 scripts/bench_case.py --simulator '$(SIM_FOUR_STATE)' --design $(DESIGN_JSON) \
+	    --plusargs '$(HELD_BENCH_CASE)' --expect 'still held after the read taken as final' --out $(OWN_DIR)/bench_case
+endif
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
@@ -658,13 +674,13 @@ bench: $(if $(ECO_SOURCE),$(DESIGN_JSON))
 lock: $(if $(ECO_SOURCE),$(DESIGN_JSON))
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design --out build/signoff/$(SIGNOFF_NAME)_lock
 
-# The ECOs' testbench checks run on their patched copies of the sources. A speed grade shares its ECO's sources and
-# bench, so CI checks its locked files and design alone.
-ci: bench place equiv early check own
-	@for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco THREADS=8 bench || exit 1; done
-	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade lock || exit 1; done
-	@$(MAKE) --no-print-directory SPARES=1 lock spares-bench
-	@echo "ci: bench, synthesis, placement, equivalence, early constraints, floorplan check, own gate-level checks, the ECOs' bench checks, the grades' and the spares' lock and design checks passed"
+# The locked files and the design of release 1.2's sources, then each part in use on its patched copy of the
+# sources: the testbench checks of both, and for release 1.7 synthesis, placement and the checks of the placed
+# design. The grade's own copy lacks ECO 2's bit and runs at its period, so its bench runs too.
+ci: lock
+	@$(MAKE) --no-print-directory ECO=eco3 THREADS=8 bench place equiv early check own
+	@$(MAKE) --no-print-directory GRADE=1g25 THREADS=8 bench
+	@echo "ci: the locked files, and for both parts in use the bench, coverage and mutant checks; for release 1.7 synthesis, placement, equivalence, early constraints, floorplan check and own gate-level checks passed"
 
 # Release 1.5 reads the sources of the release that its spares go into, so its testbench checks run only where its
 # copy of the sources differs from that release's.
@@ -734,22 +750,27 @@ SIGNOFF_FLAGS :=
 ECO_HOLD_MARGIN := $(shell sed -n 's/^set eco_hold_margin \([0-9.]*\).*/\1/p' flow/settings_route.tcl)
 SLACK_COMPARE = python3 scripts/compare_slack.py --stage $(COMPARE_STAGE) --signoff $(SIGNOFF_OUT)/timing/func
 
-# A grade's pins and outline are held against the release whose function it implements, built by a make of its own.
-ifneq ($(GRADE),)
-GRADE_RELEASE_DEF := build/$(TOP)_$(GRADE_RELEASE)/final/$(TOP).def
+# The pin reference is generated from release 1.3's final DEF, which a make of its own builds (release 1.2's layout
+# and ECO 1's patch), and committed. Sign-off holds a new run's pins and outline against that DEF itself.
+PIN_RELEASE_DEF := build/$(TOP)_eco1/final/$(TOP).def
 
-.PHONY: grade-release
-grade-release:
-	@$(MAKE) --no-print-directory ECO=$(GRADE_RELEASE) GRADE= final
+.PHONY: pin-release pin-reference
+pin-release:
+	@$(MAKE) --no-print-directory ECO=eco1 GRADE= final
 
-$(GRADE_RELEASE_DEF): grade-release ;
+pin-reference: pin-release
+	python3 scripts/pin_reference.py --def $(PIN_RELEASE_DEF) --release "release 1.3 (commit 87aa74e)" \
+	    --supply-layer M8 --supply-layer M9 --out constraints/fre_pins.def
+
+ifneq ($(PIN_REFERENCE),)
+$(PIN_RELEASE_DEF): pin-release ;
 endif
 
 # A grade keeps the M8 and M9 supply wires of the release that it replaces, which no [frozen] key covers; the bad
 # case moves one M9 strap.
 SUPPLY_COMPARE = python3 scripts/compare_supply.py --reference $(FROZEN_START) --layer M8 --layer M9
 SUPPLY_CASE := tests/cases/supply_m9_strap_moved.sed
-ifneq ($(GRADE)$(SPARES)$(ECO_METAL),)
+ifneq ($(GRADE)$(SPARES)$(ECO_METAL)$(ECO_NEW_RUN),)
 SUPPLY_CHECK = $(SUPPLY_COMPARE) --layout $(FINAL_DEF) || status=1; \
     echo "supply comparison on a bad case ($(notdir $(SUPPLY_CASE))), which must fail:"; \
     sed -f $(SUPPLY_CASE) $(FINAL_DEF) > $(MEASURE_DIR)/supply_case.def; \
@@ -794,20 +815,16 @@ SPARES_CHAIN_CHECK = echo "floorplan and scan check on a bad case ($(notdir $(SP
     rm -f $(MEASURE_DIR)/chain_case.def; grep "FAIL scan_chains" $(MEASURE_DIR)/chain_case.log || status=1;
 endif
 
-# The release is signed off first, then each ECO and each speed grade on its own build.
-FROZEN_START := $(if $(SPARES),$(SPARES_BASE_FINAL_DEF),$(if $(ECO_METAL),$(METAL_BASE_FINAL_DEF),$(if $(ECO),$(RELEASE_FINAL_DEF),$(if $(GRADE),$(GRADE_RELEASE_DEF),$(ROUTE_DEF)))))
-SLICES_LIST := $(if $(ECO)$(SPARES),$(RELEASE_BUILD),$(BUILD))/slices/slices.txt
+# Without ECO, GRADE or SPARES, make signoff signs off each part in use on its own build.
+FROZEN_START := $(if $(SPARES),$(SPARES_BASE_FINAL_DEF),$(if $(ECO_METAL),$(METAL_BASE_FINAL_DEF),$(if $(PIN_REFERENCE),$(PIN_RELEASE_DEF),$(if $(ECO),$(RELEASE_FINAL_DEF),$(ROUTE_DEF)))))
+SLICES_LIST := $(if $(LAYOUT_ECO)$(SPARES),$(RELEASE_BUILD),$(BUILD))/slices/slices.txt
 
 .PHONY: signoff-design
 
 ifeq ($(ECO)$(GRADE)$(SPARES),)
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-design || status=1; \
-	for eco in $(FUNCTIONAL_ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-design || status=1; done; \
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-design || status=1; done; \
-	$(MAKE) --no-print-directory SPARES=1 signoff-design || status=1; \
-	for eco in $(METAL_ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-design || status=1; done; \
+	for part in $(PARTS); do $(MAKE) --no-print-directory $$part signoff-design || status=1; done; \
 	exit $$status
 else
 signoff: signoff-design

@@ -47,7 +47,7 @@ settings, and ``grade/1g25.mk``).
   buffers at each clock root after the tree (Clock tree, below), and a
   leakage recovery stage between the ECO stage and the finish.
 
-The releases' scripts read a grade setting only when ``FRE_GRADE_SETTINGS``
+The releases' scripts read a grade setting only when ``FRE_RUN_SETTINGS``
 is set, and the constraints then give exactly the values that they held
 before. ``make final`` and ``make ECO=eco1 final`` at the grade's commit
 rebuild releases 1.2 and 1.3 with the final DEF of each byte for byte (DEF

@@ -10,6 +10,47 @@ layout (run r7) with ECO 1 built into it. Its outline, pins and supply straps
 are those of release 1.1.
 
 
+Release 1.7, both parts laid out anew
+-------------------------------------
+
+Release 1.7 replaces both parts in use: ``fre_eco3`` at 1.125 GHz takes the
+place of release 1.6 and the grade ``fre_1g25`` that of release 1.4. Each is
+built by ``make ECO=eco3 handoff`` or ``make GRADE=1g25 handoff`` into
+``build/fre_eco3/handoff/`` or ``build/fre_1g25/handoff/``. The node swaps
+the views of its four instances and moves nothing: ``fre.lef`` of both parts
+is byte for byte release 1.3's, which releases 1.5 and 1.6 kept (run r16).
+
+What changes for the node:
+
+- **The register port.** A counter read whose ``csr_req`` falls before its
+  acknowledge now gets none, and the next request is served after it. A
+  host that drops ``csr_req`` early, or holds it over a configuration reset
+  and then drops it, no longer sees the next request completed by the old
+  acknowledge. A counter read across a core reset returns the value taken
+  before the reset or one taken after it, never a mix.
+- **Admission.** While the pair of the port with priority waits for room in
+  a bank, the other port takes no pair for that bank, so neither port waits
+  while the other streams. The sustained figure with flushes is 1.805 pairs
+  a cycle on the testbench's workload (1.809 before).
+- **New views.** Every view is the new layout's: cells, wires, clock trees
+  and scan chains are built anew, and there are no spare cells. ``fre.gds``,
+  ``fre.v``, ``fre_lvs.v``, ``fre.spef`` and the timing views change, as do
+  the masks of every layer up to M7 and V7; M8, M9 and V8 keep release 1.3's
+  supply wires (the supply comparison of run r16).
+- **Timing of ``fre_eco3``.** Worst setup +16.7 ps at SS, hold +2.1 ps at
+  FF and +14.4 ps at SS, port skew 16.6 ps at SS against 11.1 ps in release
+  1.6, and mean insertion delays at the registers of ``clk`` 283.7 ps at SS
+  and 152.4 ps at FF, ``cfg_clk`` 155.4 ps and 83.0 ps (release 1.6: 281.1,
+  151.5, 155.8 and 83.1 ps). Scan: 16 chains, the longest 770 flops, so a
+  full load at 100 MHz takes 770 cycles. Power 83.3 mW at TT on the
+  workload, static drop 9.8 mV (1.40%).
+
+The integration notes of the grade (section Speed grade 1g25) give its
+timing, and run r16 gives both parts' figures. Release 1.6's
+spare cells are gone, so a later fix of release 1.7 is a new layout or a
+functional patch, not a metal-only change.
+
+
 STATUS bit 3, a metal-only revision (release 1.6)
 -------------------------------------------------
 

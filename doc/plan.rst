@@ -167,8 +167,13 @@ A head fits when for every bank k its updates to k, plus the other port's if
 both go, are at most ``free_count[k]`` less the valid updates to k in the
 steering register. If both heads are admissible and fit together, both go.
 Otherwise the port with priority goes if it fits alone, and priority passes to
-the other port. Failing that, the other port goes if it fits alone, and
-priority stays. Priority starts at port 0 after reset.
+the other port. Failing that, the other port goes if it fits alone and, when
+the priority port's head is admissible, has no update for a bank k in which
+that head does not fit alone; priority stays. Priority starts at port 0 after
+reset. The bank condition keeps a priority port whose head needs two entries
+of a bank from waiting while the other port takes the one entry that the
+bank frees each cycle: the other port waits, the bank drains, and the
+priority port's head fits within a few cycles.
 
 The admitted updates load the steering register, buses 0 to 3 in the order
 port 0 i, port 0 j, port 1 i, port 1 j. Every bus carries valid, bank, box,
@@ -257,10 +262,15 @@ is capturing.
 A counter read uses the same four-phase scheme with the counter index held
 stable. The core loads a 32-bit snapshot register and raises its acknowledge,
 and the configuration side copies the snapshot into ``csr_rdata``. The
-snapshot register has no reset, so a core reset during a read leaves either
-the old snapshot or a new one, never a partly cleared value. The core's half
-does not answer while the core is in reset. STATUS bits cross one by one
-through two-flop synchronizers. No other signal crosses.
+snapshot register has no reset and loads only when a request arrives that has
+no acknowledge yet. A core reset keeps an acknowledge that has risen until the
+request falls, and raises none while it lasts, so the snapshot is never loaded
+again while the configuration side may copy it, and a core reset during a read
+leaves either the old snapshot or a new one, never a partly cleared value. A
+counter read whose ``csr_req`` falls before its acknowledge still completes
+the handshake with the core, with no ``csr_ack``, and the next request is
+served after it. STATUS bits cross one by one through two-flop synchronizers.
+No other signal crosses.
 
 
 Floorplan

@@ -8,6 +8,35 @@ release run. Run r14 checked this again for releases 1.0 to 1.4 in fresh
 clones of their commits, on a new machine, and run r15 for releases 1.2 to
 1.5 at release 1.6's commit.
 
+Release 1.7
+-----------
+
+Release 1.7 is ECO 3 in both parts in use, each laid out anew from synthesis
+with release 1.3's pins, outline and top supply wires (the plan of ECO 3):
+``fre_eco3`` at 1.125 GHz, with the function of release 1.6, and the speed
+grade ``fre_1g25`` at 1.25 GHz, with the function of release 1.4. ECO 3
+mends three faults at the ports that both shared:
+
+- a counter read whose ``csr_req`` fell before its acknowledge was still
+  acknowledged, and the next request's ``csr_req`` held that acknowledge, so
+  a host that held ``csr_req`` over a configuration reset and then dropped
+  it could see its next write completed by the repeated read and lost;
+- a core reset just after the core had taken a counter snapshot cleared the
+  core's acknowledge, so the snapshot was loaded again after the reset while
+  the configuration side could be copying it, against the specification's
+  two-period rule;
+- admission let the port without priority take the one entry a bank frees
+  each cycle while the priority port's pair needed two, so that port could
+  wait for as long as the other streamed.
+
+Each has a check in the testbench that fails without the mend (run r16).
+The sustained figure with flushes is 1.805 pairs a cycle on both parts,
+against 1.809. Release 1.7 has no spare cells. ``make signoff`` signs off
+the two parts alone, and ``make ci`` checks them; releases 1.2 to 1.6 are
+built and signed off at their own commits.
+
+RELEASE17_RESULTS
+
 Release 1.6
 -----------
 

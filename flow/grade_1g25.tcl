@@ -13,8 +13,8 @@ lappend liberty_files $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 
 # PINS
 # Pin for pin with release 1.3: every signal pin where its final layout has
-# it (make builds that first).
-set pin_source_def build/fre_eco1/final/fre.def
+# it, from the committed pin reference.
+set pin_source_def constraints/fre_pins.def
 
 # Synthesis maps logic to LVT and SLVT alone; repair and the clock tree take
 # LVT and SLVT too. RVT comes back only by the leakage recovery on the routed

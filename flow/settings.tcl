@@ -109,7 +109,7 @@ set slice_columns 2                         ;# per register and SRAM
 set place_density 0.64
 set admission_registers {u_admission.* u_input*.* u_bank*.u_queue.free_count*}
 
-# A speed grade's own settings come after these.
-if {[info exists ::env(FRE_GRADE_SETTINGS)]} {
-    source $::env(FRE_GRADE_SETTINGS)
+# A new run's own settings (a speed grade's, ECO 3's) come after these.
+if {[info exists ::env(FRE_RUN_SETTINGS)]} {
+    source $::env(FRE_RUN_SETTINGS)
 }

@@ -57,7 +57,7 @@ set eco_report_bound 40.0                   ;# ps: endpoint slacks under this ar
 set eco_route_attempts 3                    ;# detailed routes in a round, counting the first
 set eco_rounds 2
 
-# A speed grade's own settings come after these.
-if {[info exists ::env(FRE_GRADE_SETTINGS)]} {
-    source $::env(FRE_GRADE_SETTINGS)
+# A new run's own settings (a speed grade's, ECO 3's) come after these.
+if {[info exists ::env(FRE_RUN_SETTINGS)]} {
+    source $::env(FRE_RUN_SETTINGS)
 }

@@ -55,6 +55,20 @@ fre_eco2,setup_slack_ns,0.020005
 fre_eco2,synth_cells,41395
 fre_eco2,timed_endpoints,49186
 fre_eco2,wire_length_um,361123
+fre_eco3,bench_sustained_pairs_per_cycle,1.805
+fre_eco3,cell_area_um2,8283.86
+fre_eco3,core_area_um2,19069.2
+fre_eco3,die_area_um2,20304.7
+fre_eco3,excepted_endpoints,792
+fre_eco3,exceptions,18
+fre_eco3,hold_slack_ns,0.002102
+fre_eco3,max_delays_ns,14.8889
+fre_eco3,period_ns,0.888889
+fre_eco3,power_mw,83.3343
+fre_eco3,setup_slack_ns,0.016697
+fre_eco3,synth_cells,41463
+fre_eco3,timed_endpoints,49190
+fre_eco3,wire_length_um,354211
 fre_spare,bench_sustained_pairs_per_cycle,1.809
 fre_spare,cell_area_um2,8344.31
 fre_spare,core_area_um2,19069.2

@@ -5,16 +5,19 @@ Kniphofia-FRE is the force reduction engine of a molecular-dynamics node: one fl
 atom i and its negation to atom j in four SRAM-backed accumulator banks, and when both ports have
 finished a home box it sends the touched atoms of that box, two per 256-bit flit, on the packet port
 while the other box goes on accumulating. A register port on its own 250 MHz clock holds destination
-IDs, box sizes, tile counts and counters. The node places four copies of the macro. Release 1.4 adds
-a faster bin, the speed grade `fre_1g25`, with the core clock at 1.25 GHz and the same pins. Release
-1.5, `fre_spare`, is release 1.3's layout with 33 groups of spare cells in its free sites, so that a
-later fix of the control logic can be made in the metal and via layers alone (the spare-cell plan).
-Release 1.6, `fre_eco2`, is the first such fix: STATUS bit 3 shows the pairs held at the pair ports,
-built from eleven spares with only M2 to M6 and V1 to V5 changed (the plan of ECO 2).
+IDs, box sizes, tile counts and counters. The node places four copies of the macro.
 
-![Routed fre, release 1.6, run r15](doc/figures/fre_eco2_final.png)
+Two parts are in use, both release 1.7 and pin for pin alike: `fre_eco3` at 1.125 GHz and the speed
+grade `fre_1g25` at 1.25 GHz. Release 1.7 mends three faults at the ports that both shared (a
+withdrawn register access, the counter snapshot across a core reset, and admission that could keep
+one pair port waiting while the other streamed), and lays both parts out anew from synthesis with
+release 1.3's pins, outline and top supply wires (the plan of ECO 3). `fre_eco3` carries the
+function of release 1.6, with STATUS bit 2 (ECO 1) and bit 3 (ECO 2); the grade has bit 2 only.
 
-Release 1.6's routed layout, signal and clock wires shown (run r15), drawn by `make ECO=eco2 figures`.
+![Routed fre_eco3, release 1.7, run r16](doc/figures/fre_eco3_final.png)
+
+Release 1.7's routed layout at 1.125 GHz, signal and clock wires shown (run r16), drawn by `make
+ECO=eco3 figures`.
 
 ## Targets and results
 
@@ -51,50 +54,44 @@ The test command, which CI runs on every change, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the
-layout through detailed placement (which stops on an unconstrained endpoint, a constraint that
-matches nothing, an illegal placement or a broken supply net), the equivalence proof of the placed
-netlist against the RTL, `signoff run --early` on the placed design, and the floorplan and scan
-check (`scripts/check_floorplan.tcl`) with its bad case, which must fail, and the scan shift and
-four-state reset checks on the placed netlist. It then applies ECO 1's patches to a copy of the
-sources and runs `fre_eco1`'s lock, design, bench, coverage and mutant checks on it, does the same
-for `fre_eco2` with ECO 1's and ECO 2's patches, and it runs the grade's and the spares' lock and
-design checks. Release 1.5 reads release 1.3's sources, so CI
-compares its copy of them with `fre_eco1`'s and runs its bench, coverage and mutant checks only
-where they differ; they are equal today.
+It runs the sign-off command's lock and design checks on the committed sources, and then works on the
+patched copies of the sources of the two parts in use. For `fre_eco3` it runs the lock, design,
+bench, coverage and mutant checks, synthesis, the layout through detailed placement (which stops on
+an unconstrained endpoint, a constraint that matches nothing, an illegal placement or a broken
+supply net), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on
+the placed design, the floorplan and scan check (`scripts/check_floorplan.tcl`) with its bad case,
+which must fail, and the scan shift and four-state reset checks on the placed netlist with their bad
+cases. For the grade it runs the lock, design, bench, coverage and mutant checks at 0.8 ns.
 
-`make final` takes release 1.2 to GDS, `make handoff` writes the hand-off views and checks the
-stand-alone constraints, and `make signoff` runs the whole sign-off, the project's own checks on the
-final netlist, the trial placement of the abstract (`make trial`) and the layout measurements
-(`make measure`). `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, the figures
-that sign-off's record check compares within 2%. `make synth`, `make place`, `make equiv` and
-`make picture` run single steps. Each stage reruns only when the content of its inputs changes.
+`make ECO=eco3 final` takes release 1.7 to GDS in `build/fre_eco3/` from the sources with ECO 1's,
+ECO 2's and ECO 3's patches (`eco/`), with release 1.2's scripts and settings and
+`flow/eco3_settings.tcl`; `make GRADE=1g25 final` does the same for the grade in `build/fre_1g25/`
+from the sources with ECO 1's and ECO 3's patches at 0.8 ns, with its own settings
+(`flow/grade_1g25.tcl`, `grade/1g25.mk`) and a leakage recovery stage. Both take their pins from the
+committed pin reference `constraints/fre_pins.def`, which `make pin-reference` writes from release
+1.3's final DEF. `make ECO=eco3 handoff` writes the hand-off views and checks the stand-alone
+constraints. `make signoff` signs off both parts, each with the whole sign-off, the project's own
+checks on the final netlist, the trial placement of the abstract and the layout measurements, and
+fails if any fails; it builds release 1.3's final DEF first, against which sign-off holds the pins,
+their order, the outline and the top supply wires. `make ECO=eco3 signoff SIGNOFF_FLAGS=--record`
+also renews the part's row in `runs/signoff.csv`, the figures that sign-off's record check compares
+within 2%. `make synth`, `make place`, `make equiv` and `make picture` run single steps, with
+`ECO=eco3` or `GRADE=1g25`. Each stage reruns only when the content of its inputs changes.
 
-`make ECO=eco1 TARGET` builds release 1.3 in `build/fre_eco1/` from a patched copy of the sources
-and the functional patch of release 1.2's final database (`make ECO=eco1 patch`), then runs the same
-later stages and checks. `make GRADE=1g25 TARGET` builds the speed grade in `build/fre_1g25/` from
-the same patched sources at 0.8 ns, with its own settings (`flow/grade_1g25.tcl`, `grade/1g25.mk`)
-and a leakage recovery stage (`make GRADE=1g25 leakage`), and takes its pins from release 1.3's
-final DEF, which make builds first. `make SPARES=1 TARGET` builds release 1.5 in `build/fre_spare/`
-from release 1.3's final database, which make builds first: `make SPARES=1 spares` places and ties
-the spare cells (`flow/spares.tcl`, `flow/spare_settings.tcl`), and the ECO stage, which may change no
-cell there, only times the layout. `make SPARES=1 measure` counts the spares and the largest distance
-from a standard cell to each kind, and `make SPARES=1 figures` draws their map. `make ECO=eco2
-TARGET` builds release 1.6 in `build/fre_eco2/` from release 1.5's final database: `make ECO=eco2
-patch` finds the nets of the delta `eco/eco2_delta.txt` by query and makes the change with release
-1.5's spares (`flow/metal_eco.tcl`), and the hand-off lists the masks that changed. `make signoff`
-signs off `fre`, `fre_eco1`, `fre_1g25`, `fre_spare` and then `fre_eco2`, each with its own checks,
-and fails if any fails.
+Without `ECO`, `make` builds release 1.2 from the committed sources, and `make ECO=eco1` builds
+release 1.3 from it by ECO 1's functional patch (`flow/functional_patch.tcl`); release 1.3's final
+DEF is the pin reference's source. The scripts of the spare cells (`spares/`, `flow/spares.tcl`) and
+of ECO 2's metal-only change (`eco/eco2_delta.txt`, `scripts/eco_query.py`,
+`flow/metal_eco.tcl`, `scripts/compare_masks.py`) stay in the tree for releases 1.5 and 1.6; `make
+signoff` and `make ci` no longer run them, and release 1.6's commit, 824958a, builds and signs off
+every earlier configuration with them.
 
 The project needs make, Python 3, Tcl and the installed `signoff` command, which is its sign-off.
-Only SIGNOFF PASS from `signoff run signoff/fre.toml` (release 1.2),
-`signoff run signoff/fre_eco1.toml` (release 1.3, after `make ECO=eco1 final handoff`) and
-`signoff run signoff/fre_1g25.toml` (the grade, after `make GRADE=1g25 final handoff`) and
-`signoff run signoff/fre_spare.toml` (release 1.5, after `make SPARES=1 final handoff`) and
-`signoff run signoff/fre_eco2.toml` (release 1.6, after `make ECO=eco2 final handoff`) signs the
-design off. The synthesis, layout, simulation and equivalence tools, their versions and which step
-each runs are in `tools/README.rst`, and nothing outside `tools/` names them. The ASAP7 platform is
-read in place from `$FLOW_HOME/platforms/asap7`.
+Only SIGNOFF PASS from `signoff run signoff/fre_eco3.toml` (release 1.7 at 1.125 GHz, after `make
+ECO=eco3 final handoff`) and `signoff run signoff/fre_1g25.toml` (the grade, after `make GRADE=1g25
+final handoff`) signs the parts in use off. The synthesis, layout, simulation and equivalence tools,
+their versions and which step each runs are in `tools/README.rst`, and nothing outside `tools/`
+names them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Releases
 
