@@ -135,11 +135,58 @@ The reference model's cycle model of admission follows the new rule, so the
 Results
 -------
 
-TBD
+Run r16 holds both layouts and their sign-offs, with the tables against
+releases 1.6 and 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure (sign-off)
+     - ``fre_eco3``, 1.125 GHz
+     - ``fre_1g25``, 1.25 GHz
+   * - verdict
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - setup at SS, hold at FF and SS (ps)
+     - +16.7, +2.1, +14.4
+     - +15.6, +4.0, +12.1
+   * - port skew at SS (ps)
+     - 16.6
+     - 11.7
+   * - placed cells, utilization
+     - 46,140, 55.8%
+     - 47,362, 55.8%
+   * - sustained pairs per cycle
+     - 1.805
+     - 1.805
+   * - coverage, mutants
+     - 100/100%, 28 of 30, 20 of 20
+     - 100/100%, 28 of 30, 20 of 20
+
+The admission mend adds one AND-OR level to the grant of the port without
+priority. At placement the admission budget's worst path is the core
+reset's fanout into the input stages, not the grant, and the routed
+design's worst setup path at SS runs from ``pr1_slot_j[1]`` into the input
+stage's range flags. The sustained figure with flushes moved from 1.809 to
+1.805 pairs a cycle, since the port without priority now waits the few
+cycles a priority head needs to fit.
 
 
 What stays open
 ---------------
 
 - Release 1.7 has no spare cells, so a later fix of its control logic needs
-  spares placed again or a new layout.
+  spares placed again, a functional patch or a new layout.
+- The testbench bounds a port's wait at one bank for one traffic pattern,
+  both ports streaming into bank 0 with the ports swapped; no proof covers
+  every pattern. The plan's argument (a priority head fits within three
+  cycles while the other port keeps off its short banks, and priority then
+  passes) holds while the banks drain, which a flush read can delay by a
+  cycle in its slot.
+- ``fre_eco3``'s port skew at SS is 16.6 ps against release 1.6's 11.1 ps,
+  and its hold at FF +2.1 ps against +3.4 ps: the new layout's tree and
+  repair, within every limit.
+- Two of the 30 mutants in each part's draw survive, the clock-pin
+  inversions of the bank queue and the SRAM model, as in ECO 1's and ECO
+  2's draws.

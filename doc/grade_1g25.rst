@@ -2,9 +2,11 @@ Kniphofia-FRE speed grade 1g25: release 1.3 at 1.25 GHz
 =======================================================
 
 The speed grade ``fre_1g25`` is a new implementation of release 1.3's
-function with the core clock at 1.25 GHz (0.8 ns). The RTL is release 1.2's
-with ECO 1's RTL patch, as make writes it for ``fre_eco1``, and the testbench
-is ECO 1's patched bench. Every other target is release 1.3's: ``cfg_clk`` at
+function, with ECO 3's mends since release 1.7, with the core clock at 1.25
+GHz (0.8 ns). The RTL is release 1.2's with ECO 1's and ECO 3's RTL patches,
+and the testbench is release 1.2's with ECO 1's and ECO 3's bench patches.
+Release 1.4 (run r12) was the first layout of the grade and release 1.7 (run
+r16) the second, from the same scripts and settings. Every other target is release 1.3's: ``cfg_clk`` at
 4 ns, scan shift at 10 ns, 27 ps setup and 8 ps hold uncertainty, 5% OCV,
 SLVT at most 32% of cells, 3% static IR drop, M1 to M7 for signals and M8 and
 M9 for supply, and the die of 117.504 x 172.8 um. The 1.125 GHz part stays as
@@ -32,7 +34,7 @@ few grade settings on top (``flow/grade_1g25.tcl``, read after the flow's
 settings, and ``grade/1g25.mk``).
 
 - The sources are copied and patched with ECO 1's three patches (RTL,
-  specification and testbench), as for ``fre_eco1``.
+  specification and testbench) and then ECO 3's three.
 - The constraints are one set. The core period comes from ``FRE_CLK_PERIOD``
   (800 ps for the grade, the literal 888.889 ps when it is not set), and so
   do the one-period bounds on ``rst_n`` and the crossings. The admission
@@ -40,7 +42,9 @@ settings, and ``grade/1g25.mk``).
   grade (the same 0.675 of the period) and the literal 600 ps when it is not
   set.
 - The pins are copied from release 1.3's final DEF, layer, shape and place,
-  and the floorplan stage fails on a port that the DEF lacks or the reverse.
+  by way of the committed pin reference (``constraints/fre_pins.def``), and
+  the floorplan stage fails on a port that the reference lacks or the
+  reverse.
   Macros and sliced registers are placed by the release's own scripts, which
   put them where release 1.3 has them. Nothing moves.
 - The grade turns on two steps that the releases do not run: a chain of
@@ -49,7 +53,7 @@ settings, and ``grade/1g25.mk``).
 
 The releases' scripts read a grade setting only when ``FRE_RUN_SETTINGS``
 is set, and the constraints then give exactly the values that they held
-before. ``make final`` and ``make ECO=eco1 final`` at the grade's commit
+before. ``make final`` and ``make ECO=eco1 final`` at the grade's commits
 rebuild releases 1.2 and 1.3 with the final DEF of each byte for byte (DEF
 MD5 ``1ff9c9a7`` and ``e5036449``); the release build's record gives the
 check of the hand-off views.
@@ -288,7 +292,11 @@ swapped a whole pass at once and kept too little. Run r12 is the layout of
 the release, with the stage's 10 ps setup margin and its slew check
 (``runs/r12_grade_1g25.rst``): sign-off setup +15.2 ps at SS, hold +3.7 ps
 at FF, 78.4% RVT, 21.0% LVT and 0.6% SLVT, power 91.3 mW and static drop
-10.6 mV (1.69% of 0.63 V). What it leaves open is given below.
+10.6 mV (1.69% of 0.63 V). Run r16 is release 1.7's layout, from the sources
+with ECO 3's patches and the same scripts and settings: sign-off setup
++15.6 ps at SS, hold +4.0 ps at FF and +12.1 ps at SS, 78.0% RVT, 21.1% LVT
+and 0.9% SLVT of 47,362 cells, power 91.3 mW and static drop 10.6 mV. What
+it leaves open is given below.
 
 
 Sign-off
@@ -298,9 +306,9 @@ Sign-off
 patched sources, keeps release 1.3's modes (with ``FRE_CLK_PERIOD`` = 800 in
 ``func``), macros, crossings, allowances and scan entries, and has a
 ``[frozen]`` table: start release 1.3's final DEF, keep ``pins``,
-``pin_order`` and ``outline``. ``make signoff`` builds and signs off ``fre``,
-``fre_eco1`` and then ``fre_1g25``, each with the project's own checks on its
-netlist (scan shift, four-state reset, floorplan and scan check, slack
+``pin_order`` and ``outline``. ``make signoff`` builds release 1.3's final
+DEF for that table and signs off ``fre_eco3`` and then ``fre_1g25``, each
+with the project's own checks on its netlist (scan shift, four-state reset, floorplan and scan check, slack
 comparison of the last timing stage with sign-off, measurements). For the
 grade the slack comparison reads the leakage recovery stage's endpoint
 slacks, since that stage times the design last, and a script compares the
@@ -311,31 +319,27 @@ M8 and M9 supply wires of the final DEF with release 1.3's, which no
 What stays open
 ---------------
 
-Run r12's layout against release 1.3's (run r8):
+Release 1.7's layout of the grade (run r16) against release 1.3's (run r8):
 
-- **Insertion delay.** The mean ``clk`` insertion delay is 265.0 ps at SS
-  and 157.5 ps at FF, against release 1.3's 281.3 and 151.3 ps. The buffer
-  at the clock root cannot match both corners with an LVT tree, so a node
-  that keeps its tree gives the grade's inputs 16.3 ps less setup at SS and
-  6.2 ps less hold at FF than release 1.3's. The integration notes,
-  section Speed grade 1g25 (release 1.4), give the figures of both clocks.
-- **Port skew.** Sign-off's port skew is 12.5 ps at SS (release 1.3:
-  11.1 ps, limit 30 ps), at a register on an output path
-  (``u_input1.entry_valid[0]``). The input-port registers' spread fell from
-  17.9 to 10.5 ps at SS.
-- **Hold buffers.** The grade has 704 hold buffers against release 1.3's
-  482, 256 of them on scan paths (release 1.3: 77), since its flops and
-  tree are faster at FF.
-- **Leakage and drop.** The standard cells leak 0.2775 mW at SS against
-  release 1.3's 0.2365 mW (0.0290 against 0.0295 mW at TT). The block's
-  drop, 10.6 mV, leaves the node's grid 8.3 mV of the 3% at 0.63 V,
-  against 9.1 mV.
-- **Hold in the leakage recovery.** The recovery stage reads the
-  constraints after the parasitics, as sign-off does, and the ECO stage
-  reads them before. The port budgets' reference register then differs,
-  and ten input-port registers read 3.5 to 4.3 ps of hold at FF in the
-  recovery stage, under the ECO stage's 4.5 ps margin. The stage leaves
-  them as they are, and sign-off reads +3.7 ps.
+- **Insertion delay.** The mean ``clk`` insertion delay is 266.1 ps at SS
+  and 159.3 ps at FF, against release 1.3's 281.3 and 151.3 ps (release
+  1.4: 265.0 and 157.5 ps). The buffer at the clock root cannot match both
+  corners with an LVT tree, so a node that keeps its tree gives the grade's
+  inputs 15.2 ps less setup at SS and 8.0 ps less hold at FF than release
+  1.3's. The integration notes, section Speed grade 1g25, give the figures
+  of both clocks.
+- **Hold buffers.** The grade has 899 hold buffers against release 1.3's
+  482 (release 1.4: 704), 233 of them on scan paths (release 1.3: 77),
+  since its flops and tree are faster at FF.
+- **Leakage and drop.** The standard cells leak 0.2925 mW at SS and
+  0.0176 mW at FF after the leakage recovery (release 1.4: 0.2775 mW at
+  SS), against release 1.3's 0.2365 mW at SS. The block's drop, 10.6 mV,
+  leaves the node's grid 8.3 mV of the 3% at 0.63 V, against 9.1 mV.
+
+Port skew is 11.7 ps at SS (release 1.3: 11.1 ps), and after the leakage
+recovery no endpoint reads under the ECO stage's 4.5 ps hold margin at FF
+(release 1.4's layout left ten input-port registers at 3.5 to 4.3 ps there).
+
 - **Bench at 0.8 ns.** The grade's bench is release 1.3's patched bench,
   run with the core clock at 0.8 ns as its ``design.json`` states, and its
   ``short_reset`` run passes at that period. Because 0.8 ns divides the

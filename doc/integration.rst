@@ -45,8 +45,8 @@ What changes for the node:
   full load at 100 MHz takes 770 cycles. Power 83.3 mW at TT on the
   workload, static drop 9.8 mV (1.40%).
 
-The integration notes of the grade (section Speed grade 1g25) give its
-timing, and run r16 gives both parts' figures. Release 1.6's
+The section Speed grade 1g25 below gives the grade's figures, and run r16
+gives both parts'. Release 1.6's
 spare cells are gone, so a later fix of release 1.7 is a new layout or a
 functional patch, not a metal-only change.
 
@@ -162,20 +162,21 @@ What differs:
   flops as registers without a clock, because each clock pin is tied low.
 
 
-Speed grade 1g25 (release 1.4)
-------------------------------
+Speed grade 1g25 (releases 1.4 and 1.7)
+---------------------------------------
 
-Release 1.4 adds a faster bin of release 1.3, ``fre_1g25``: the same
-function and the same pins with ``clk`` at 1.25 GHz (0.8 ns). It is a new
-layout of the same RTL, built by ``make GRADE=1g25 handoff`` into
-``build/fre_1g25/handoff/``, and release 1.3 stays as released. The node
-swaps the views of its four instances and moves nothing.
+Release 1.4 added a faster bin of release 1.3, ``fre_1g25``: the same
+function and the same pins with ``clk`` at 1.25 GHz (0.8 ns), on a layout of
+its own. Release 1.7 lays it out anew with ECO 3's mends, built by ``make
+GRADE=1g25 handoff`` into ``build/fre_1g25/handoff/``. The node swaps the
+views of its four instances and moves nothing. The figures below are
+release 1.7's (run r16).
 
 What is the same:
 
 - the cell name (``fre``), outline, every pin with its layer, shape and
   place, the pin order on each edge, and the M8 and M9 supply straps, so
-  ``fre.lef`` is byte for byte release 1.3's (checked in run r12);
+  ``fre.lef`` is byte for byte release 1.3's (checked in runs r12 and r16);
 - the register map, the reset behaviour and the boot order of release 1.3
   (CTRL.enable last), and the scan ports and their 16 chains;
 - ``cfg_clk`` at 250 MHz, scan shift at 100 MHz, and the port delays outside
@@ -202,23 +203,23 @@ What differs:
      * - ``clk``
        - SS
        - 281.3
-       - 265.0
+       - 266.1
      * - ``clk``
        - FF
        - 151.3
-       - 157.5
+       - 159.3
      * - ``cfg_clk``
        - SS
        - 157.1
-       - 152.6
+       - 155.4
      * - ``cfg_clk``
        - FF
        - 83.6
-       - 85.7
+       - 87.3
 
-  A node that keeps its tree clocks the grade's registers 16.3 ps earlier
+  A node that keeps its tree clocks the grade's registers 15.2 ps earlier
   than release 1.3's at SS, which takes that much from the inputs' setup
-  and gives it to the outputs, and 6.2 ps later at FF, which takes that
+  and gives it to the outputs, and 8.0 ps later at FF, which takes that
   much hold from the inputs. Otherwise the node balances its tree again to
   these figures.
 - Power is 91.3 mW at TT on the workload at 1.25 GHz (release 1.3:
@@ -226,14 +227,16 @@ What differs:
   (1.52% of the 0.7 V supply of sign-off's drop analysis, 1.69% of
   0.63 V). That leaves the node's grid 8.3 mV of the 18.9 mV that 3% of
   0.63 V allows, against 9.1 mV with release 1.3.
-- The cells are mostly RVT with LVT on the faster paths (78.4% RVT, 21.0% LVT and 0.6% SLVT of 47,183 cells), so
-  standard-cell leakage is 0.2775 mW at SS and 0.0290 mW at TT,
-  against release 1.3's 0.2365 and 0.0295 mW. The register files' leakage is
-  unchanged.
+- The cells are mostly RVT with LVT on the faster paths (78.0% RVT, 21.1%
+  LVT and 0.9% SLVT of 47,362 cells), so standard-cell leakage is 0.2925 mW
+  at SS and 0.0176 mW at FF, against release 1.3's 0.2365 mW at SS. The
+  register files' leakage is unchanged.
 - ``fre.gds``, ``fre.v`` and ``fre.spef`` are new.
 
 The trial placement of four copies (``make GRADE=1g25 trial``) and the
-stand-alone constraints check passed on the grade's views (two R0 and two MY copies, all 2,216 pins routed with no violation; 554 ports and 1,016 slacks within 0.001 ps, run r12).
+stand-alone constraints check passed on the grade's views (two R0 and two MY
+copies, all 2,216 pins routed with no violation; 554 ports and 1,016 slacks
+within 0.001 ps, run r16).
 
 
 Changes in release 1.3

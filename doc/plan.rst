@@ -938,7 +938,7 @@ What is measured where
      - Result
    * - sustained pairs per cycle
      - testbench, workload run
-     - 1.809 (depth 16)
+     - 1.805 (depth 16, release 1.7, run r16)
    * - commit bound, full-box flush, the cases where requests meet
      - testbench assertions and directed runs
      - all twelve runs pass (runs r3, r5 and r6)

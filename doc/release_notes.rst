@@ -35,7 +35,27 @@ against 1.809. Release 1.7 has no spare cells. ``make signoff`` signs off
 the two parts alone, and ``make ci`` checks them; releases 1.2 to 1.6 are
 built and signed off at their own commits.
 
-RELEASE17_RESULTS
+Run r16 is the layouts of release 1.7, and names its commit. On the main
+build, ``SIGNOFF PASS fre_eco3: 29 passed`` and ``SIGNOFF PASS fre_1g25: 29
+passed``, each with the record written and the project's own checks passing,
+every bad case failing. ``fre_eco3``: setup +16.7 ps at SS, hold +2.1 ps at FF,
+46,140 cells at 55.8%, 83.3 mW. The grade: setup +15.6 ps at SS, hold +4.0
+ps at FF, 47,362 cells at 55.8%, 91.3 mW. The abstract of both is byte for
+byte release 1.3's.
+
+It adds:
+
+- ``make ECO=eco3``, which lays out release 1.7 from synthesis with release
+  1.2's scripts and ``flow/eco3_settings.tcl``, and
+  ``signoff/fre_eco3.toml``, whose ``[frozen]`` table keeps release 1.3's
+  pins, pin order and outline;
+- the pin reference ``constraints/fre_pins.def`` of release 1.3 (pins, the
+  outline and the M8 and M9 supply wires), written by
+  ``scripts/pin_reference.py`` (``make pin-reference``), from which both
+  parts copy their pins, so that CI needs no earlier release;
+- the tests of the three mends in ``eco/eco3_bench.patch``, and the new
+  admission rule in the reference model;
+- ``make signoff`` and ``make ci`` for the two parts in use alone.
 
 Release 1.6
 -----------

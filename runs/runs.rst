@@ -222,3 +222,23 @@ design, from the LEF sizes.
      - 3 (router, first attempt at a spare beside held wires), 0 in the second; 0 (DRC deck)
      - 8,344 cells, 2,247 SRAMs (56.2%)
      - ``r15_eco2.rst``
+   * - r16
+     - release 1.7: ECO 3, both parts laid out anew (``fre_eco3`` at 1.125 GHz); whole sign-off
+     - 16
+     - +16.7 (sign-off, func SS)
+     - 0
+     - +2.1 (sign-off, func FF)
+     - none
+     - 0 (router); 0 (DRC deck)
+     - 8,284 cells, 2,247 SRAMs (55.8%)
+     - ``r16_eco3.rst``
+   * - r16
+     - release 1.7: ECO 3, the grade ``fre_1g25`` at 1.25 GHz laid out anew; whole sign-off
+     - 16
+     - +15.6 (sign-off, func SS)
+     - 0
+     - +4.0 (sign-off, func FF)
+     - none
+     - 0 (router); 0 (DRC deck)
+     - 8,277 cells, 2,247 SRAMs (55.8%)
+     - ``r16_eco3.rst``

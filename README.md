@@ -27,25 +27,25 @@ grade's targets are release 1.3's with the core clock at 1.25 GHz, and the port 
 block stay in absolute time. SRAM figures rest on the register file's typical-only view and are
 estimates.
 
-| Target | Specification | Release 1.6 (r15) | Grade 1g25, release 1.4 (r12) |
+| Target | Specification | Release 1.7, `fre_eco3` (r16) | Grade 1g25, release 1.7 (r16) |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV (grade: 1.25 GHz) | setup +20.0 ps at SS | setup +15.2 ps at SS |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV (grade: 1.25 GHz) | setup +16.7 ps at SS | setup +15.6 ps at SS |
 | Configuration clock | 250 MHz, asynchronous | met | met |
-| Hold at SS and FF | 8 ps uncertainty | +3.4 ps at FF, +14.9 ps at SS | +3.7 ps at FF, +9.7 ps at SS |
-| Scan shift | 100 MHz, 16 chains | setup +7,317 ps at SS, all chains shift | setup +7,420 ps at SS, all chains shift |
-| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | pass, port skew 11.1 ps | pass, port skew 12.5 ps |
-| Register port | CTRL.enable resets to 0, STATUS bit 2 shows the applied enable; bit 3 the held pairs (release 1.6) | directed checks pass, with bit 3's sequence and its bad case | directed checks pass at 0.8 ns; no bit 3 |
-| Sustained throughput | at least 1.6 pairs per cycle | 1.809 | 1.809 at 0.8 ns |
-| Flush and commit | full box in 128 cycles plus latency, commit within 8 cycles | 128 flits on consecutive cycles, commit at E7 | `fullflush` and the assertions pass at 0.8 ns |
-| Utilization | 56% in a rectangle of about 3:2 | 56.2% of a 117.504 x 172.8 um die | 55.7% of the same die |
-| Cells | at most 100,000 | 46,692 placed, 8,344.3 um2, of them 660 spares (11 used) | 47,183 placed, 8,260.4 um2 |
-| SLVT share | at most 32% of cells | 3.4% | 0.6% |
-| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.40% (9.8 mV) at 83.4 mW | 1.52% (10.6 mV) at 91.3 mW |
+| Hold at SS and FF | 8 ps uncertainty | +2.1 ps at FF, +14.4 ps at SS | +4.0 ps at FF, +12.1 ps at SS |
+| Scan shift | 100 MHz, 16 chains | setup +7,389 ps at SS, all chains shift | setup +7,345 ps at SS, all chains shift |
+| Port budgets | 355 ps pair ports, 445 ps packet port, 2.0 ns register port | pass, port skew 16.6 ps | pass, port skew 11.7 ps |
+| Register port | CTRL.enable resets to 0, STATUS bit 2 shows the applied enable, bit 3 the held pairs; a withdrawn access gets no acknowledge | directed checks pass, with bit 3's sequence, the withdrawn read and the counter read across a core reset | the same checks at 0.8 ns; no bit 3 |
+| Sustained throughput | at least 1.6 pairs per cycle, neither port waiting while the other streams | 1.805; longest wait at one bank 2 cycles | 1.805 at 0.8 ns; longest wait 2 cycles |
+| Flush and commit | full box in 128 cycles plus latency, commit within 8 cycles | 128 flits on consecutive cycles, the first 15 to 16 cycles after the closing pair; commit assertions pass | `fullflush` and the assertions pass at 0.8 ns |
+| Utilization | 56% in a rectangle of about 3:2 | 55.8% of a 117.504 x 172.8 um die | 55.8% of the same die |
+| Cells | at most 100,000 | 46,140 placed, 8,283.9 um2 | 47,362 placed, 8,277.1 um2 |
+| SLVT share | at most 32% of cells | 2.5% | 0.9% |
+| Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.40% (9.8 mV) at 83.3 mW | 1.52% (10.6 mV) at 91.3 mW |
 | DRC, LVS, equivalence | clean, proved, every crossing listed | no DRC marker beyond a stock block's, LVS and equivalence pass, 262 crossings pass | no DRC marker beyond a stock block's, LVS and equivalence pass, 261 crossings pass |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 28 of 30 and 20 of 20 | 100% and 100%, 28 of 30 and 20 of 20 |
-| Hand-off | views that a top can place four times | LEF byte for byte release 1.3's, trial placement passes; only M2 to M6 and V1 to V5 changed from release 1.5 | LEF byte for byte release 1.3's, trial placement passes |
+| Hand-off | views that a top can place four times | LEF byte for byte release 1.3's, trial placement passes | LEF byte for byte release 1.3's, trial placement passes |
 
-Releases 1.2, 1.3 and 1.5 stay as released; their figures are in runs r7, r8 and r14 and in the
+Releases 1.2 to 1.6 stay as released; their figures are in runs r7, r8, r12, r14 and r15 and in the
 release notes.
 
 ## Building and testing
@@ -96,8 +96,9 @@ names them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7
 ## Releases
 
 The repository holds no tags, so each release is named by its commit. A clone of a release rebuilds
-its final DEF byte for byte (checked for every release in run r14, and for releases 1.2 to 1.6 at
-release 1.6's commit in run r15), and the release notes give its history.
+its final DEF byte for byte (checked for every release in run r14, for releases 1.2 to 1.6 at
+release 1.6's commit in run r15, and for releases 1.2 and 1.3 at release 1.7's in run r16), and the
+release notes give its history.
 
 | Release | Commit | Configuration | What it is | Run |
 |---|---|---|---|---|
@@ -105,19 +106,25 @@ release 1.6's commit in run r15), and the release notes give its history.
 | 1.1 | 25cd53e | `fre`, at its commit | release 1.0's function on a 4.5% smaller outline | r6 |
 | 1.2 | bd98e17 | `fre` (`make`) | release 1.1 closed on extracted parasitics by an ECO stage | r7 |
 | 1.3 | 87aa74e | `fre_eco1` (`make ECO=eco1`) | ECO 1 in release 1.2's layout, CTRL.enable resetting to 0 and STATUS bit 2 | r8 |
-| 1.4 | 5c0d4c2 | `fre_1g25` (`make GRADE=1g25`) | speed grade of release 1.3 at 1.25 GHz, pin for pin | r12 |
-| 1.5 | 29c76f7 | `fre_spare` (`make SPARES=1`) | release 1.3's layout with 660 spare cells for metal-only changes | r14 |
-| 1.6 | 824958a | `fre_eco2` (`make ECO=eco2`) | ECO 2 in release 1.5's metal: STATUS bit 3 shows the pairs held at the pair ports | r15 |
+| 1.4 | 5c0d4c2 | `fre_1g25`, at its commit | speed grade of release 1.3 at 1.25 GHz, pin for pin | r12 |
+| 1.5 | 29c76f7 | `fre_spare`, at its commit or 824958a | release 1.3's layout with 660 spare cells for metal-only changes | r14 |
+| 1.6 | 824958a | `fre_eco2`, at its commit | ECO 2 in release 1.5's metal: STATUS bit 3 shows the pairs held at the pair ports | r15 |
+| 1.7 | run r16 names it | `fre_eco3` (`make ECO=eco3`) and `fre_1g25` (`make GRADE=1g25`) | ECO 3 in both parts, each laid out anew pin for pin with release 1.3 | r16 |
 
 ## What is open
 
-Release 1.6 (the plan of ECO 2, section What stays open):
+Release 1.7 (the plan of ECO 3, section What stays open):
 
+- It has no spare cells, so a later fix of its control logic is a new layout or a functional patch, not a metal-only change.
+- `fre_eco3`'s port skew is 16.6 ps at SS against release 1.6's 11.1 ps, and its hold at FF +2.1 ps against +3.4 ps (run r16).
+- The testbench bounds the wait of a port at one bank for one traffic pattern; no proof covers every pattern.
 - The grade has no bit 3, so software on a node that mixes the parts keeps to the older rule on the grade.
 - Bit 3 can stay 1 while a held pair waits for a box that the other port has not closed; the host must then run the ports again or reset the core.
+- Two of the 30 mutants in each part's draw survive, clock-pin inversions of the bank queue and the SRAM model, as in ECO 1's and ECO 2's.
+
+Release 1.6 (the plan of ECO 2, section What stays open):
+
 - The review of the plan came after the stage's first runs, not before the first layout run (run r15).
-- Two of the 30 mutants in ECO 2's draw survive, clock-pin inversions of the bank queue and the SRAM model, as in ECO 1's.
-- `make ci` took 1,488 s with `fre_eco2`'s bench checks (280 s), about 5 minutes over the 20 minutes it should hold (run r15).
 
 Release 1.5 (the spare-cell plan, section What stays open):
 
@@ -125,13 +132,11 @@ Release 1.5 (the spare-cell plan, section What stays open):
 - A group repairs the hold of one to three endpoints, so a hold repair across a bus is not a metal-only change.
 - Its hand-off netlist writes the 33 tie-high spares without pins and leaves out the decap cells, which a top's LVS would find; release 1.6 adds a netlist for LVS (the release notes, Release 1.6).
 
-The speed grade (the plan of the grade, section What stays open):
+The speed grade (the plan of the grade, section What stays open; release 1.7's layout, run r16):
 
-- Its mean `clk` insertion delay misses release 1.3's by 16.3 ps at SS and 6.2 ps at FF (also in the integration notes, section Speed grade 1g25 (release 1.4)).
-- Its port skew is 12.5 ps at SS against release 1.3's 11.1 ps, at a register on an output path.
-- It has 704 hold buffers against release 1.3's 482, 256 of them on scan paths.
-- Its standard cells leak 17% more at SS, and its drop leaves the node's grid 8.3 mV instead of 9.1 mV.
-- Ten input-port registers read 3.5 to 4.3 ps of hold at FF in the leakage recovery, under the ECO stage's 4.5 ps margin.
+- Its mean `clk` insertion delay misses release 1.3's by 15.2 ps at SS (early) and 8.0 ps at FF (late) (also in the integration notes, section Speed grade 1g25).
+- It has 899 hold buffers against release 1.3's 482, 233 of them on scan paths.
+- Its standard cells leak 24% more at SS than release 1.3's, and its drop leaves the node's grid 8.3 mV instead of 9.1 mV.
 - Its bench runs `short_reset` at 0.8 ns, which meets five reset phases of `cfg_clk` where the run aims at nine.
 
 ECO 1 (the plan of ECO 1, section What stays open):
@@ -153,7 +158,7 @@ Every release (the release notes, section What stays open):
 
 The layout flow (the plan, in the sections named):
 
-- The routed design fills 55.8% of the core in release 1.3, under the 56% target, since the outline that the sizing rule gives came out worse (Floorplan).
+- The routed design fills 55.8% of the core in release 1.3 and in `fre_eco3`, under the 56% target, since the outline that the sizing rule gives came out worse (Floorplan).
 - The 31 ungated port registers of `clk` arrive up to 15 ps after the mean at SS, and a hold buffer on `pkt_ready` makes its clock-gate enables the worst setup paths (Clocking).
 - The hold-buffer classes and cell groups of `make measure` rest on the repairs' instance names (Sizes and margins).
 - The ECO stage's recovery from a router stop has not run, its hold margin rests on two layouts, and it counts no hold miss of mode `shift` (Closing on the routed design).
