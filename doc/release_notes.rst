@@ -35,13 +35,16 @@ against 1.809. Release 1.7 has no spare cells. ``make signoff`` signs off
 the two parts alone, and ``make ci`` checks them; releases 1.2 to 1.6 are
 built and signed off at their own commits.
 
-Run r16 is the layouts of release 1.7, and names its commit. On the main
+Release 1.7 is commit c266ef5, and run r16 is its layouts. On the main
 build, ``SIGNOFF PASS fre_eco3: 29 passed`` and ``SIGNOFF PASS fre_1g25: 29
 passed``, each with the record written and the project's own checks passing,
 every bad case failing. ``fre_eco3``: setup +16.7 ps at SS, hold +2.1 ps at FF,
 46,140 cells at 55.8%, 83.3 mW. The grade: setup +15.6 ps at SS, hold +4.0
 ps at FF, 47,362 cells at 55.8%, 91.3 mW. The abstract of both is byte for
-byte release 1.3's.
+byte release 1.3's. In a fresh clone of c266ef5, ``make signoff`` ended in
+``SIGNOFF PASS`` for both parts (30 passed each) in 4,969 s, with the final
+DEFs as the main build's; ``signoff run --release`` did not reach a verdict
+(run r16, section Release run).
 
 It adds:
 

@@ -209,7 +209,15 @@ check and own checks with their bad cases, and the grade's bench checks.
 Release run
 -----------
 
-The release run, ``make signoff SIGNOFF_JOBS=8 THREADS=8`` in a fresh clone
-of the release commit with an empty build folder and the locked files beside
-it, and then ``signoff run --release`` on both parts, is recorded here once it
-has ended.
+In a fresh clone of the release commit c266ef5 with an empty build folder and
+the locked files beside it, ``make signoff SIGNOFF_JOBS=8 THREADS=8`` ended
+with exit 0 after 4,969 s: ``SIGNOFF PASS fre_eco3: 30 passed`` and
+``SIGNOFF PASS fre_1g25: 30 passed`` (not applicable: antenna, rebuilt,
+levels, faults; lock and record compared), every own check passing and every
+bad case failing. It rebuilt releases 1.2 and 1.3 byte for byte (final DEF
+MD5 1ff9c9a7 and e5036449), and the final DEFs of both parts equal the main
+build's (``fre_eco3`` cd0a8a6d, ``fre_1g25`` fd04e449).
+
+``signoff run --release`` on both parts was started in the clone after that,
+but the session ended its runs before either reached a verdict, so the
+release bars of release 1.7 are not checked. It stays open.

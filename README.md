@@ -109,7 +109,7 @@ release notes give its history.
 | 1.4 | 5c0d4c2 | `fre_1g25`, at its commit | speed grade of release 1.3 at 1.25 GHz, pin for pin | r12 |
 | 1.5 | 29c76f7 | `fre_spare`, at its commit or 824958a | release 1.3's layout with 660 spare cells for metal-only changes | r14 |
 | 1.6 | 824958a | `fre_eco2`, at its commit | ECO 2 in release 1.5's metal: STATUS bit 3 shows the pairs held at the pair ports | r15 |
-| 1.7 | run r16 names it | `fre_eco3` (`make ECO=eco3`) and `fre_1g25` (`make GRADE=1g25`) | ECO 3 in both parts, each laid out anew pin for pin with release 1.3 | r16 |
+| 1.7 | c266ef5 | `fre_eco3` (`make ECO=eco3`) and `fre_1g25` (`make GRADE=1g25`) | ECO 3 in both parts, each laid out anew pin for pin with release 1.3 | r16 |
 
 ## What is open
 
@@ -120,6 +120,7 @@ Release 1.7 (the plan of ECO 3, section What stays open):
 - The testbench bounds the wait of a port at one bank for one traffic pattern; no proof covers every pattern.
 - The grade has no bit 3, so software on a node that mixes the parts keeps to the older rule on the grade.
 - Bit 3 can stay 1 while a held pair waits for a box that the other port has not closed; the host must then run the ports again or reset the core.
+- `signoff run --release` on release 1.7 did not reach a verdict; `make signoff` passed both parts in a fresh clone (run r16).
 - Two of the 30 mutants in each part's draw survive, clock-pin inversions of the bank queue and the SRAM model, as in ECO 1's and ECO 2's.
 
 Release 1.6 (the plan of ECO 2, section What stays open):
