@@ -25,11 +25,12 @@ DESIGN_JSON := design.json
 # ECOS
 # An ECO builds in a folder of its own from a patched copy of the sources that its make include describes: make
 # ECO=eco1 TARGET. Without ECO, make builds release 1.2. ECO 1 patches the RTL into release 1.2's layout and ECO 2
-# is a metal-only change of release 1.5's with its spares; ECO 3 (ECO_NEW_RUN) is laid out anew from synthesis.
+# is a metal-only change of release 1.5's with its spares; ECO 3 and ECO 4 (ECO_NEW_RUN) are laid out anew from
+# synthesis.
 RELEASE_BUILD := build/$(TOP)
 FUNCTIONAL_ECOS := eco1
 METAL_ECOS := eco2
-NEW_RUN_ECOS := eco3
+NEW_RUN_ECOS := eco3 eco4
 ECOS := $(FUNCTIONAL_ECOS) $(METAL_ECOS) $(NEW_RUN_ECOS)
 ECO :=
 ECO_METAL :=
@@ -57,7 +58,7 @@ include grade/$(GRADE).mk
 endif
 
 # The parts in use, which make signoff signs off.
-PARTS := ECO=eco3 GRADE=1g25
+PARTS := ECO=eco4 GRADE=1g25
 
 # A new run takes its pins, their order, the outline and the M8 and M9 supply wires from the pin reference of
 # release 1.3 (make pin-reference writes it from that release's final layout).
@@ -675,12 +676,12 @@ lock: $(if $(ECO_SOURCE),$(DESIGN_JSON))
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design --out build/signoff/$(SIGNOFF_NAME)_lock
 
 # The locked files and the design of release 1.2's sources, then each part in use on its patched copy of the
-# sources: the testbench checks of both, and for release 1.7 synthesis, placement and the checks of the placed
+# sources: the testbench checks of both, and for release 1.8 synthesis, placement and the checks of the placed
 # design. The grade's own copy lacks ECO 2's bit and runs at its period, so its bench runs too.
 ci: lock
-	@$(MAKE) --no-print-directory ECO=eco3 THREADS=8 bench place equiv early check own
+	@$(MAKE) --no-print-directory ECO=eco4 THREADS=8 bench place equiv early check own
 	@$(MAKE) --no-print-directory GRADE=1g25 THREADS=8 bench
-	@echo "ci: the locked files, and for both parts in use the bench, coverage and mutant checks; for release 1.7 synthesis, placement, equivalence, early constraints, floorplan check and own gate-level checks passed"
+	@echo "ci: the locked files, and for both parts in use the bench, coverage and mutant checks; for release 1.8 synthesis, placement, equivalence, early constraints, floorplan check and own gate-level checks passed"
 
 # Release 1.5 reads the sources of the release that its spares go into, so its testbench checks run only where its
 # copy of the sources differs from that release's.

@@ -178,12 +178,13 @@ What stays open
 
 - Release 1.7 has no spare cells, so a later fix of its control logic needs
   spares placed again, a functional patch or a new layout.
-- The testbench bounds a port's wait at one bank for one traffic pattern,
-  both ports streaming into bank 0 with the ports swapped; no proof covers
-  every pattern. The plan's argument (a priority head fits within three
-  cycles while the other port keeps off its short banks, and priority then
-  passes) holds while the banks drain, which a flush read can delay by a
-  cycle in its slot.
+- The bank condition fails during a flush, when the flush's read slots
+  make two banks free entries on alternate cycles: a priority head with an
+  update in each is short of one of them in every cycle, and the other port
+  takes each freed entry, so the head can wait for the whole flush (128
+  cycles). Release 1.7 keeps this fault. ECO 4 widens the condition to
+  every bank of the head, and release 1.8 and the grade's new layout carry
+  it (the plan of ECO 4).
 - ``fre_eco3``'s port skew at SS is 16.6 ps against release 1.6's 11.1 ps,
   and its hold at FF +2.1 ps against +3.4 ps: the new layout's tree and
   repair, within every limit.

@@ -10,6 +10,45 @@ layout (run r7) with ECO 1 built into it. Its outline, pins and supply straps
 are those of release 1.1.
 
 
+Release 1.8, admission through a flush
+---------------------------------------
+
+Release 1.8 replaces both parts in use again: ``fre_eco4`` at 1.125 GHz
+takes the place of release 1.7's ``fre_eco3``, and the grade ``fre_1g25`` is
+laid out anew. Each is built by ``make ECO=eco4 handoff`` or ``make
+GRADE=1g25 handoff`` into ``build/fre_eco4/handoff/`` or
+``build/fre_1g25/handoff/``. The node swaps the views of its four instances
+and moves nothing: ``fre.lef`` of both parts is byte for byte release
+1.3's (run r17).
+
+What changes for the node:
+
+- **Admission.** While the pair of the port with priority waits for room,
+  the other port takes no pair for any bank that the waiting pair needs, so
+  neither port waits while the other streams, during a flush too. The
+  register map, the reset behaviour and every other rule at the ports are
+  release 1.7's. The sustained figure with flushes is 1.804 pairs a cycle
+  on the testbench's workload (release 1.7: 1.805).
+- **New views.** Every view is the new layout's, as for release 1.7, and
+  there are no spare cells. M8, M9 and V8 keep release 1.3's supply wires.
+- **Clock insertion delay of ``fre_eco4``.** The mean at the registers is
+  ``clk`` 294.6 ps at SS and 157.9 ps at FF, and ``cfg_clk`` 154.3 ps and
+  82.0 ps (release 1.3: 281.3, 151.3, 157.1 and 83.6 ps; release 1.7: 283.7,
+  152.4, 155.4 and 83.0 ps). The tree came out longer than release 1.3's
+  mean, which a buffer at the root cannot shorten. A node that keeps its
+  tree clocks release 1.8's registers 13.3 ps later than release 1.3's at
+  SS and 6.6 ps later at FF, which takes that much setup from the outputs
+  and that much hold from the inputs. Otherwise the node balances its tree
+  again to these figures.
+- **Timing of ``fre_eco4``.** Worst setup +38.8 ps at SS, hold +3.2 ps at
+  FF and +17.9 ps at SS, port skew 23.8 ps at SS (release 1.7: 16.6 ps).
+  Scan: 16 chains, the longest 770 flops. Power 83.3 mW at TT on the
+  workload, static drop 9.8 mV (1.40%).
+
+The section Speed grade 1g25 below gives the grade's figures, and run r17
+gives both parts'.
+
+
 Release 1.7, both parts laid out anew
 -------------------------------------
 

@@ -168,12 +168,14 @@ both go, are at most ``free_count[k]`` less the valid updates to k in the
 steering register. If both heads are admissible and fit together, both go.
 Otherwise the port with priority goes if it fits alone, and priority passes to
 the other port. Failing that, the other port goes if it fits alone and, when
-the priority port's head is admissible, has no update for a bank k in which
-that head does not fit alone; priority stays. Priority starts at port 0 after
-reset. The bank condition keeps a priority port whose head needs two entries
-of a bank from waiting while the other port takes the one entry that the
-bank frees each cycle: the other port waits, the bank drains, and the
-priority port's head fits within a few cycles.
+the priority port's head is admissible, has no update for any bank that this
+head has an update for. Priority stays. Priority starts at port 0 after
+reset. The bank condition keeps a priority head from waiting while the other
+port takes the entries that its banks free. Such a head may need two entries
+of one bank, which frees one a cycle, or one entry of each of two banks that
+free entries on alternate cycles, as during a flush. The other port then
+waits, each of the head's banks keeps what it frees, and the head fits within
+a few cycles.
 
 The admitted updates load the steering register, buses 0 to 3 in the order
 port 0 i, port 0 j, port 1 i, port 1 j. Every bus carries valid, bank, box,
@@ -938,7 +940,7 @@ What is measured where
      - Result
    * - sustained pairs per cycle
      - testbench, workload run
-     - 1.805 (depth 16, release 1.7, run r16)
+     - 1.804 (depth 16, release 1.8, run r17)
    * - commit bound, full-box flush, the cases where requests meet
      - testbench assertions and directed runs
      - all twelve runs pass (runs r3, r5 and r6)

@@ -1,9 +1,10 @@
-# Speed grade 1g25: release 1.3's function with ECO 3's mends, the sources with ECO 1's and ECO 3's patches,
-# implemented anew with the core clock at 1.25 GHz (0.8 ns). Pins, their order and the outline are held against
-# release 1.3's final layout.
+# Speed grade 1g25: release 1.3's function with ECO 3's and ECO 4's mends, the sources with ECO 1's, ECO 3's and
+# ECO 4's patches, implemented anew with the core clock at 1.25 GHz (0.8 ns). Pins, their order and the outline are
+# held against release 1.3's final layout.
 BUILD := build/$(TOP)_1g25
 ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_spec.patch eco/eco1_bench.patch \
-    eco/eco3_rtl.patch eco/eco3_spec.patch eco/eco3_bench.patch
+    eco/eco3_rtl.patch eco/eco3_spec.patch eco/eco3_bench.patch \
+    eco/eco4_rtl.patch eco/eco4_spec.patch eco/eco4_bench.patch
 ECO_SOURCE := $(BUILD)/src
 # The copy's design.json gives the core clock the grade's period, at which the bench runs.
 ECO_SOURCE_OPTIONS := --clock clk=0.8

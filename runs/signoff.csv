@@ -69,6 +69,20 @@ fre_eco3,setup_slack_ns,0.016697
 fre_eco3,synth_cells,41463
 fre_eco3,timed_endpoints,49190
 fre_eco3,wire_length_um,354211
+fre_eco4,bench_sustained_pairs_per_cycle,1.804
+fre_eco4,cell_area_um2,8282.46
+fre_eco4,core_area_um2,19069.2
+fre_eco4,die_area_um2,20304.7
+fre_eco4,excepted_endpoints,792
+fre_eco4,exceptions,18
+fre_eco4,hold_slack_ns,0.00321
+fre_eco4,max_delays_ns,14.8889
+fre_eco4,period_ns,0.888889
+fre_eco4,power_mw,83.2779
+fre_eco4,setup_slack_ns,0.038813
+fre_eco4,synth_cells,41449
+fre_eco4,timed_endpoints,49190
+fre_eco4,wire_length_um,364134
 fre_spare,bench_sustained_pairs_per_cycle,1.809
 fre_spare,cell_area_um2,8344.31
 fre_spare,core_area_um2,19069.2

@@ -2,8 +2,8 @@ include = "signoff/fre_1g25.limits.toml"
 name = "fre_1g25"
 design = "$grade_src/design.json"
 
-# Release 1.3's function with ECO 3's mends: the sources with ECO 1's and ECO 3's patches applied, as make writes
-# them for the grade.
+# Release 1.3's function with ECO 3's and ECO 4's mends: the sources with ECO 1's, ECO 3's and ECO 4's patches
+# applied, as make writes them for the grade.
 [vars]
 grade_src = "build/fre_1g25/src"
 
