@@ -2,11 +2,12 @@ Kniphofia-FRE speed grade 1g25: release 1.3 at 1.25 GHz
 =======================================================
 
 The speed grade ``fre_1g25`` is a new implementation of release 1.3's
-function, with ECO 3's mends since release 1.7, with the core clock at 1.25
-GHz (0.8 ns). The RTL is release 1.2's with ECO 1's and ECO 3's RTL patches,
-and the testbench is release 1.2's with ECO 1's and ECO 3's bench patches.
-Release 1.4 (run r12) was the first layout of the grade and release 1.7 (run
-r16) the second, from the same scripts and settings. Every other target is release 1.3's: ``cfg_clk`` at
+function, with ECO 3's mends since release 1.7 and ECO 4's since release
+1.8, with the core clock at 1.25 GHz (0.8 ns). The RTL is release 1.2's with
+ECO 1's, ECO 3's and ECO 4's RTL patches, and the testbench is release 1.2's
+with the same ECOs' bench patches. Release 1.4 (run r12) was the first
+layout of the grade, release 1.7 (run r16) the second and release 1.8 (run
+r17) the third, from the same scripts and settings. Every other target is release 1.3's: ``cfg_clk`` at
 4 ns, scan shift at 10 ns, 27 ps setup and 8 ps hold uncertainty, 5% OCV,
 SLVT at most 32% of cells, 3% static IR drop, M1 to M7 for signals and M8 and
 M9 for supply, and the die of 117.504 x 172.8 um. The 1.125 GHz part stays as
@@ -34,7 +35,7 @@ few grade settings on top (``flow/grade_1g25.tcl``, read after the flow's
 settings, and ``grade/1g25.mk``).
 
 - The sources are copied and patched with ECO 1's three patches (RTL,
-  specification and testbench) and then ECO 3's three.
+  specification and testbench) and then ECO 3's and ECO 4's three each.
 - The constraints are one set. The core period comes from ``FRE_CLK_PERIOD``
   (800 ps for the grade, the literal 888.889 ps when it is not set), and so
   do the one-period bounds on ``rst_n`` and the crossings. The admission
@@ -295,8 +296,11 @@ at FF, 78.4% RVT, 21.0% LVT and 0.6% SLVT, power 91.3 mW and static drop
 10.6 mV (1.69% of 0.63 V). Run r16 is release 1.7's layout, from the sources
 with ECO 3's patches and the same scripts and settings: sign-off setup
 +15.6 ps at SS, hold +4.0 ps at FF and +12.1 ps at SS, 78.0% RVT, 21.1% LVT
-and 0.9% SLVT of 47,362 cells, power 91.3 mW and static drop 10.6 mV. What
-it leaves open is given below.
+and 0.9% SLVT of 47,362 cells, power 91.3 mW and static drop 10.6 mV. Run
+r17 is release 1.8's layout, from the sources with ECO 4's patches added:
+sign-off setup +17.1 ps at SS, hold +3.7 ps at FF and +11.3 ps at SS, 81.1%
+RVT, 18.5% LVT and 0.4% SLVT of 47,192 cells, power 91.3 mW and static drop
+10.6 mV. What it leaves open is given below.
 
 
 Sign-off
@@ -307,7 +311,7 @@ patched sources, keeps release 1.3's modes (with ``FRE_CLK_PERIOD`` = 800 in
 ``func``), macros, crossings, allowances and scan entries, and has a
 ``[frozen]`` table: start release 1.3's final DEF, keep ``pins``,
 ``pin_order`` and ``outline``. ``make signoff`` builds release 1.3's final
-DEF for that table and signs off ``fre_eco3`` and then ``fre_1g25``, each
+DEF for that table and signs off ``fre_eco4`` and then ``fre_1g25``, each
 with the project's own checks on its netlist (scan shift, four-state reset, floorplan and scan check, slack
 comparison of the last timing stage with sign-off, measurements). For the
 grade the slack comparison reads the leakage recovery stage's endpoint
@@ -319,24 +323,24 @@ M8 and M9 supply wires of the final DEF with release 1.3's, which no
 What stays open
 ---------------
 
-Release 1.7's layout of the grade (run r16) against release 1.3's (run r8):
+Release 1.8's layout of the grade (run r17) against release 1.3's (run r8):
 
-- **Insertion delay.** The mean ``clk`` insertion delay is 266.1 ps at SS
-  and 159.3 ps at FF, against release 1.3's 281.3 and 151.3 ps (release
-  1.4: 265.0 and 157.5 ps). The buffer at the clock root cannot match both
-  corners with an LVT tree, so a node that keeps its tree gives the grade's
-  inputs 15.2 ps less setup at SS and 8.0 ps less hold at FF than release
-  1.3's. The integration notes, section Speed grade 1g25, give the figures
+- **Insertion delay.** The mean ``clk`` insertion delay is 264.3 ps at SS
+  and 157.2 ps at FF, against release 1.3's 281.3 and 151.3 ps (release
+  1.4: 265.0 and 157.5 ps, release 1.7: 266.1 and 159.3 ps). The buffer at
+  the clock root cannot match both corners with an LVT tree, so a node that
+  keeps its tree gives the grade's inputs 17.0 ps less setup at SS and 5.9
+  ps less hold at FF than release 1.3's. The integration notes, section Speed grade 1g25, give the figures
   of both clocks.
-- **Hold buffers.** The grade has 899 hold buffers against release 1.3's
-  482 (release 1.4: 704), 233 of them on scan paths (release 1.3: 77),
-  since its flops and tree are faster at FF.
-- **Leakage and drop.** The standard cells leak 0.2925 mW at SS and
-  0.0176 mW at FF after the leakage recovery (release 1.4: 0.2775 mW at
-  SS), against release 1.3's 0.2365 mW at SS. The block's drop, 10.6 mV,
+- **Hold buffers.** The grade has 770 hold buffers against release 1.3's
+  482 (release 1.4: 704, release 1.7: 899), 294 of them on scan paths
+  (release 1.3: 77), since its flops and tree are faster at FF.
+- **Leakage and drop.** The standard cells leak 0.2582 mW at SS and
+  0.0151 mW at FF after the leakage recovery (release 1.4: 0.2775 mW at
+  SS, release 1.7: 0.2925 mW), against release 1.3's 0.2365 mW at SS. The block's drop, 10.6 mV,
   leaves the node's grid 8.3 mV of the 3% at 0.63 V, against 9.1 mV.
 
-Port skew is 11.7 ps at SS (release 1.3: 11.1 ps), and after the leakage
+Port skew is 13.9 ps at SS (release 1.3: 11.1 ps), and after the leakage
 recovery no endpoint reads under the ECO stage's 4.5 ps hold margin at FF
 (release 1.4's layout left ten input-port registers at 3.5 to 4.3 ps there).
 

@@ -52,10 +52,11 @@ gives both parts'.
 Release 1.7, both parts laid out anew
 -------------------------------------
 
-Release 1.7 replaces both parts in use: ``fre_eco3`` at 1.125 GHz takes the
-place of release 1.6 and the grade ``fre_1g25`` that of release 1.4. Each is
-built by ``make ECO=eco3 handoff`` or ``make GRADE=1g25 handoff`` into
-``build/fre_eco3/handoff/`` or ``build/fre_1g25/handoff/``. The node swaps
+Release 1.7 replaced both parts in use: ``fre_eco3`` at 1.125 GHz took the
+place of release 1.6 and the grade ``fre_1g25`` that of release 1.4. At
+release 1.7's commit, c266ef5, each is built by ``make ECO=eco3 handoff`` or
+``make GRADE=1g25 handoff`` into ``build/fre_eco3/handoff/`` or
+``build/fre_1g25/handoff/``. The node swaps
 the views of its four instances and moves nothing: ``fre.lef`` of both parts
 is byte for byte release 1.3's, which releases 1.5 and 1.6 kept (run r16).
 
@@ -201,21 +202,22 @@ What differs:
   flops as registers without a clock, because each clock pin is tied low.
 
 
-Speed grade 1g25 (releases 1.4 and 1.7)
----------------------------------------
+Speed grade 1g25 (releases 1.4, 1.7 and 1.8)
+--------------------------------------------
 
 Release 1.4 added a faster bin of release 1.3, ``fre_1g25``: the same
 function and the same pins with ``clk`` at 1.25 GHz (0.8 ns), on a layout of
-its own. Release 1.7 lays it out anew with ECO 3's mends, built by ``make
-GRADE=1g25 handoff`` into ``build/fre_1g25/handoff/``. The node swaps the
-views of its four instances and moves nothing. The figures below are
-release 1.7's (run r16).
+its own. Releases 1.7 and 1.8 lay it out anew with ECO 3's and then ECO 4's
+mends, built by ``make GRADE=1g25 handoff`` into ``build/fre_1g25/handoff/``.
+The node swaps the views of its four instances and moves nothing. The
+figures below are release 1.8's (run r17).
 
 What is the same:
 
 - the cell name (``fre``), outline, every pin with its layer, shape and
   place, the pin order on each edge, and the M8 and M9 supply straps, so
-  ``fre.lef`` is byte for byte release 1.3's (checked in runs r12 and r16);
+  ``fre.lef`` is byte for byte release 1.3's (checked in runs r12, r16 and
+  r17);
 - the register map, the reset behaviour and the boot order of release 1.3
   (CTRL.enable last), and the scan ports and their 16 chains;
 - ``cfg_clk`` at 250 MHz, scan shift at 100 MHz, and the port delays outside
@@ -242,23 +244,23 @@ What differs:
      * - ``clk``
        - SS
        - 281.3
-       - 266.1
+       - 264.3
      * - ``clk``
        - FF
        - 151.3
-       - 159.3
+       - 157.2
      * - ``cfg_clk``
        - SS
        - 157.1
-       - 155.4
+       - 150.6
      * - ``cfg_clk``
        - FF
        - 83.6
-       - 87.3
+       - 85.6
 
-  A node that keeps its tree clocks the grade's registers 15.2 ps earlier
+  A node that keeps its tree clocks the grade's registers 17.0 ps earlier
   than release 1.3's at SS, which takes that much from the inputs' setup
-  and gives it to the outputs, and 8.0 ps later at FF, which takes that
+  and gives it to the outputs, and 5.9 ps later at FF, which takes that
   much hold from the inputs. Otherwise the node balances its tree again to
   these figures.
 - Power is 91.3 mW at TT on the workload at 1.25 GHz (release 1.3:
@@ -266,16 +268,16 @@ What differs:
   (1.52% of the 0.7 V supply of sign-off's drop analysis, 1.69% of
   0.63 V). That leaves the node's grid 8.3 mV of the 18.9 mV that 3% of
   0.63 V allows, against 9.1 mV with release 1.3.
-- The cells are mostly RVT with LVT on the faster paths (78.0% RVT, 21.1%
-  LVT and 0.9% SLVT of 47,362 cells), so standard-cell leakage is 0.2925 mW
-  at SS and 0.0176 mW at FF, against release 1.3's 0.2365 mW at SS. The
+- The cells are mostly RVT with LVT on the faster paths (81.1% RVT, 18.5%
+  LVT and 0.4% SLVT of 47,192 cells), so standard-cell leakage is 0.2582 mW
+  at SS and 0.0151 mW at FF, against release 1.3's 0.2365 mW at SS. The
   register files' leakage is unchanged.
 - ``fre.gds``, ``fre.v`` and ``fre.spef`` are new.
 
 The trial placement of four copies (``make GRADE=1g25 trial``) and the
 stand-alone constraints check passed on the grade's views (two R0 and two MY
 copies, all 2,216 pins routed with no violation; 554 ports and 1,016 slacks
-within 0.001 ps, run r16).
+within 0.001 ps, run r17).
 
 
 Changes in release 1.3

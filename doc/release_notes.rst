@@ -8,6 +8,37 @@ release run. Run r14 checked this again for releases 1.0 to 1.4 in fresh
 clones of their commits, on a new machine, and run r15 for releases 1.2 to
 1.5 at release 1.6's commit.
 
+Release 1.8
+-----------
+
+Release 1.8 is ECO 4 in both parts in use, each laid out anew from synthesis
+with release 1.3's pins, outline and top supply wires (the plan of ECO 4):
+``fre_eco4`` at 1.125 GHz, with the function of release 1.7's ``fre_eco3``,
+and the speed grade ``fre_1g25`` at 1.25 GHz. ECO 4 mends one fault of
+release 1.7's admission rule, which both parts shared: during a flush, two
+banks that free entries on alternate cycles left a priority pair with an
+update in each short of one of them in every cycle, and the other port took
+each freed entry, so the priority port could wait through the whole flush
+(128 cycles) while the other streamed. The other port now keeps off every
+bank of the waiting pair. The ``hazards`` run checks the case over eight
+starts against the flush's read slots and fails without the mend (run r17).
+The sustained figure with flushes is 1.804 pairs a cycle on both parts,
+against 1.805. ``make signoff`` signs off the two parts alone, and ``make
+ci`` checks them; release 1.7 is built and signed off at its own commit.
+
+Run r17 is the layouts of release 1.8, and names its commit. On the main
+build, ``SIGNOFF PASS fre_eco4: 29 passed`` and ``SIGNOFF PASS fre_1g25: 29
+passed``, each with the record written and the project's own checks
+passing, every bad case failing. ``fre_eco4``: setup +38.8 ps at SS, hold +3.2 ps at FF, 47,287
+cells at 55.8%, 83.3 mW. The grade: setup +17.1 ps at SS, hold +3.7 ps at
+FF, 47,192 cells at 55.8%, 91.3 mW. The abstract of both is byte for byte
+release 1.3's. ``fre_eco4``'s mean ``clk`` insertion delay is 13.3 ps over
+release 1.3's at SS (the integration notes, section Release 1.8).
+
+It adds ``make ECO=eco4`` and ``signoff/fre_eco4.toml``, which read release
+1.7's settings and keep release 1.3's pins, pin order and outline, and the
+test in ``eco/eco4_bench.patch`` with the new rule in the reference model.
+
 Release 1.7
 -----------
 

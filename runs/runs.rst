@@ -242,3 +242,23 @@ design, from the LEF sizes.
      - 0 (router); 0 (DRC deck)
      - 8,277 cells, 2,247 SRAMs (55.8%)
      - ``r16_eco3.rst``
+   * - r17
+     - release 1.8: ECO 4, both parts laid out anew (``fre_eco4`` at 1.125 GHz); whole sign-off
+     - 16
+     - +38.8 (sign-off, func SS)
+     - 0
+     - +3.2 (sign-off, func FF)
+     - none
+     - 0 (router); 0 (DRC deck)
+     - 8,282 cells, 2,247 SRAMs (55.8%)
+     - ``r17_eco4.rst``
+   * - r17
+     - release 1.8: ECO 4, the grade ``fre_1g25`` at 1.25 GHz laid out anew; whole sign-off
+     - 16
+     - +17.1 (sign-off, func SS)
+     - 0
+     - +3.7 (sign-off, func FF)
+     - none
+     - 0 (router); 0 (DRC deck)
+     - 8,284 cells, 2,247 SRAMs (55.8%)
+     - ``r17_eco4.rst``

@@ -13,20 +13,20 @@ fre,setup_slack_ns,0.019153
 fre,synth_cells,41474
 fre,timed_endpoints,49162
 fre,wire_length_um,360259
-fre_1g25,bench_sustained_pairs_per_cycle,1.805
-fre_1g25,cell_area_um2,8277.12
+fre_1g25,bench_sustained_pairs_per_cycle,1.804
+fre_1g25,cell_area_um2,8283.67
 fre_1g25,core_area_um2,19069.2
 fre_1g25,die_area_um2,20304.7
 fre_1g25,excepted_endpoints,788
 fre_1g25,exceptions,18
-fre_1g25,hold_slack_ns,0.003988
+fre_1g25,hold_slack_ns,0.003665
 fre_1g25,max_delays_ns,14.8
 fre_1g25,period_ns,0.8
-fre_1g25,power_mw,91.2975
-fre_1g25,setup_slack_ns,0.015617
-fre_1g25,synth_cells,41996
+fre_1g25,power_mw,91.2621
+fre_1g25,setup_slack_ns,0.017083
+fre_1g25,synth_cells,41820
 fre_1g25,timed_endpoints,49178
-fre_1g25,wire_length_um,369213
+fre_1g25,wire_length_um,368619
 fre_eco1,bench_sustained_pairs_per_cycle,1.809
 fre_eco1,cell_area_um2,8268.77
 fre_eco1,core_area_um2,19069.2

@@ -39,7 +39,7 @@ estimates.
 | Flush and commit | full box in 128 cycles plus latency, commit within 8 cycles | 128 flits on consecutive cycles, the first 15 to 16 cycles after the closing pair; commit assertions pass | `fullflush` and the assertions pass at 0.8 ns |
 | Utilization | 56% in a rectangle of about 3:2 | 55.8% of a 117.504 x 172.8 um die | 55.8% of the same die |
 | Cells | at most 100,000 | 47,287 placed, 8,282.5 um2 | 47,192 placed, 8,283.7 um2 |
-| SLVT share | at most 32% of cells | 2.5% | 0.9% |
+| SLVT share | at most 32% of cells | 3.2% | 0.4% |
 | Static IR drop | within 3% per rail, 1.5 mW per SRAM | 1.40% (9.8 mV) at 83.3 mW | 1.52% (10.6 mV) at 91.3 mW |
 | DRC, LVS, equivalence | clean, proved, every crossing listed | no DRC marker beyond a stock block's, LVS and equivalence pass, 262 crossings pass | no DRC marker beyond a stock block's, LVS and equivalence pass, 261 crossings pass |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 28 of 30 and 20 of 20 | 100% and 100%, 28 of 30 and 20 of 20 |
@@ -112,6 +112,7 @@ release notes give its history.
 | 1.5 | 29c76f7 | `fre_spare`, at its commit or 824958a | release 1.3's layout with 660 spare cells for metal-only changes | r14 |
 | 1.6 | 824958a | `fre_eco2`, at its commit | ECO 2 in release 1.5's metal: STATUS bit 3 shows the pairs held at the pair ports | r15 |
 | 1.7 | c266ef5 | `fre_eco3` and `fre_1g25`, at its commit | ECO 3 in both parts, each laid out anew pin for pin with release 1.3 | r16 |
+| 1.8 | run r17 names it | `fre_eco4` (`make ECO=eco4`) and `fre_1g25` (`make GRADE=1g25`) | ECO 4 in both parts, each laid out anew pin for pin with release 1.3 | r17 |
 
 ## What is open
 
@@ -145,9 +146,9 @@ Release 1.5 (the spare-cell plan, section What stays open):
 
 The speed grade (the plan of the grade, section What stays open; release 1.8's layout, run r17):
 
-- Its mean `clk` insertion delay misses release 1.3's by 15.2 ps at SS (early) and 8.0 ps at FF (late) (also in the integration notes, section Speed grade 1g25).
-- It has 899 hold buffers against release 1.3's 482, 233 of them on scan paths.
-- Its standard cells leak 24% more at SS than release 1.3's, and its drop leaves the node's grid 8.3 mV instead of 9.1 mV.
+- Its mean `clk` insertion delay misses release 1.3's by 17.0 ps at SS (early) and 5.9 ps at FF (late) (also in the integration notes, section Speed grade 1g25).
+- It has 770 hold buffers against release 1.3's 482, 294 of them on scan paths.
+- Its standard cells leak 9% more at SS than release 1.3's, and its drop leaves the node's grid 8.3 mV instead of 9.1 mV.
 - Its bench runs `short_reset` at 0.8 ns, which meets five reset phases of `cfg_clk` where the run aims at nine.
 
 ECO 1 (the plan of ECO 1, section What stays open):
