@@ -26,7 +26,7 @@ The sustained figure with flushes is 1.804 pairs a cycle on both parts,
 against 1.805. ``make signoff`` signs off the two parts alone, and ``make
 ci`` checks them; release 1.7 is built and signed off at its own commit.
 
-Run r17 is the layouts of release 1.8, and names its commit. On the main
+Release 1.8 is commit f2254ef, and run r17 is its layouts. On the main
 build, ``SIGNOFF PASS fre_eco4: 29 passed`` and ``SIGNOFF PASS fre_1g25: 29
 passed``, each with the record written and the project's own checks
 passing, every bad case failing. ``fre_eco4``: setup +38.8 ps at SS, hold +3.2 ps at FF, 47,287
@@ -34,6 +34,11 @@ cells at 55.8%, 83.3 mW. The grade: setup +17.1 ps at SS, hold +3.7 ps at
 FF, 47,192 cells at 55.8%, 91.3 mW. The abstract of both is byte for byte
 release 1.3's. ``fre_eco4``'s mean ``clk`` insertion delay is 13.3 ps over
 release 1.3's at SS (the integration notes, section Release 1.8).
+``signoff run --release`` passed both parts on the main build (30 passed
+each). In a fresh clone of f2254ef, ``make signoff SIGNOFF_FLAGS=--release``
+ended in ``SIGNOFF PASS`` for both parts (30 passed each, with the release
+bars) in 4,782 s, with the final DEFs as the main build's (run r17, section
+Release run).
 
 It adds ``make ECO=eco4`` and ``signoff/fre_eco4.toml``, which read release
 1.7's settings and keep release 1.3's pins, pin order and outline, and the

@@ -222,7 +222,17 @@ own checks with their bad cases, and the grade's bench checks.
 Release run
 -----------
 
-The release run, ``make signoff SIGNOFF_JOBS=8 THREADS=8
-SIGNOFF_FLAGS=--release`` in a fresh clone of the release commit with an
-empty build folder and the locked files beside it, which signs off both
-parts with the release bars, is recorded here once it has ended.
+On the main build, ``signoff run --release`` on each part after its
+recorded sign-off gave ``SIGNOFF PASS fre_eco4: 30 passed`` and ``SIGNOFF
+PASS fre_1g25: 30 passed`` (not applicable: antenna, rebuilt, levels,
+faults; the record compared, 16 of 16 figures), nothing open.
+
+In a fresh clone of the release commit f2254ef with an empty build folder
+and the locked files beside it, ``make signoff SIGNOFF_JOBS=8 THREADS=8
+SIGNOFF_FLAGS=--release`` ended with exit 0 after 4,782 s: ``SIGNOFF PASS
+fre_eco4: 30 passed`` and ``SIGNOFF PASS fre_1g25: 30 passed`` with the
+release bars, lock and record compared, every own check passing and every
+bad case failing. It rebuilt releases 1.2 and 1.3 byte for byte (final DEF
+MD5 1ff9c9a7 and e5036449), and the final DEFs of both parts equal the main
+build's (``fre_eco4`` 94c4d736, ``fre_1g25`` 13f70f42), with both LEFs
+release 1.3's (fc9161dc).

@@ -45,8 +45,9 @@ estimates.
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 28 of 30 and 20 of 20 | 100% and 100%, 28 of 30 and 20 of 20 |
 | Hand-off | views that a top can place four times | LEF byte for byte release 1.3's, trial placement passes | LEF byte for byte release 1.3's, trial placement passes |
 
-Releases 1.2 to 1.6 stay as released; their figures are in runs r7, r8, r12, r14 and r15 and in the
-release notes.
+Both columns passed the whole sign-off with the release bars (`signoff run --release`), on the main
+build and in a fresh clone of release 1.8's commit (run r17). Releases 1.2 to 1.7 stay as released;
+their figures are in runs r7, r8, r12, r14, r15 and r16 and in the release notes.
 
 ## Building and testing
 
@@ -99,8 +100,8 @@ names them. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7
 
 The repository holds no tags, so each release is named by its commit. A clone of a release rebuilds
 its final DEF byte for byte (checked for every release in run r14, for releases 1.2 to 1.6 at
-release 1.6's commit in run r15, and for releases 1.2 and 1.3 at release 1.7's in run r16), and the
-release notes give its history.
+release 1.6's commit in run r15, and for releases 1.2 and 1.3 at release 1.7's in run r16 and at
+release 1.8's in run r17), and the release notes give its history.
 
 | Release | Commit | Configuration | What it is | Run |
 |---|---|---|---|---|
@@ -112,7 +113,7 @@ release notes give its history.
 | 1.5 | 29c76f7 | `fre_spare`, at its commit or 824958a | release 1.3's layout with 660 spare cells for metal-only changes | r14 |
 | 1.6 | 824958a | `fre_eco2`, at its commit | ECO 2 in release 1.5's metal: STATUS bit 3 shows the pairs held at the pair ports | r15 |
 | 1.7 | c266ef5 | `fre_eco3` and `fre_1g25`, at its commit | ECO 3 in both parts, each laid out anew pin for pin with release 1.3 | r16 |
-| 1.8 | run r17 names it | `fre_eco4` (`make ECO=eco4`) and `fre_1g25` (`make GRADE=1g25`) | ECO 4 in both parts, each laid out anew pin for pin with release 1.3 | r17 |
+| 1.8 | f2254ef | `fre_eco4` (`make ECO=eco4`) and `fre_1g25` (`make GRADE=1g25`) | ECO 4 in both parts, each laid out anew pin for pin with release 1.3 | r17 |
 
 ## What is open
 
