@@ -98,8 +98,8 @@ release 1.7.
      - ``fre_eco4``, 1.125 GHz
      - ``fre_1g25``, 1.25 GHz
    * - verdict
-     - SIGNOFF PASS, 29 passed
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed; 30 with the release bars
+     - SIGNOFF PASS, 29 passed; 30 with the release bars
    * - setup at SS, hold at FF and SS (ps)
      - +38.8, +3.2, +17.9
      - +17.1, +3.7, +11.3
